@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below was shown with a failing case, and the plan was corrected. A second reading of the plan found cases S1 to S5. Each row names the test or run that covers it. Bench runs are those of the top-level testbench (``+test=NAME``).
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Under a continuous stream the next volume's first beat arrives before the last one completes, so no slot is free and every second volume is skipped.
+     - high
+     - A slot is claimed at the volume's first L0 group write, 4,096 beats in, and a swap waits for a building volume, so the host sends it early.
+     - bench ``workload`` (two volumes back to back, swaps sent early, no skip record)
+   * - R2
+     - MBIST started mid-volume meets an L0 group write inside the march, which either breaks the march or leaves March data in a volume that is later rendered.
+     - high
+     - MBIST waits for empty lanes and an idle front end, abandons the build, blocks builder writes, frees both slots and the rendered volume. The builder resumes at the next ``vox_in_first``.
+     - bench ``mbist`` (mid-volume run, all pass, pass-through unchanged, then a correct build and render)
+   * - R3
+     - With the address register loaded at the end of S2 the macro data arrives in S4, not S3, so the loop needed a seventh stage.
+     - high
+     - S3 is the address stage and S4 carries macro output, crossbar, wire and interval tests.
+     - bench ``lone_ray`` (``step_cycles``), placed timing at SS with the worst S4 path in runs/
+   * - R4
+     - LANE(mask 0), RAY, LANE(mask 3) never dispatches the ray, and the second packet waits for it for ever.
+     - high
+     - A mask that enables no existing lane is not applied and is reported by an ignored-packet record.
+     - bench ``config``
+   * - R5
+     - A fence takes effect while an earlier ray's last records still sit in a lane FIFO behind ``seg_out_ready`` low, so the marker overtakes them.
+     - medium
+     - A ray has finished only when its ray-end record is accepted at ``seg_out``. Configuration packets wait for that.
+     - bench ``config`` (fence after held-back records)
+   * - R6
+     - ``rst_n`` mid-volume restarts the counters on a mid-brick beat, and every later sideband is wrong until the next volume.
+     - medium
+     - After ``rst_n`` the ingress is unaligned and builds nothing until the next ``vox_in_first``.
+     - bench ``resets``
+   * - R7
+     - ``rst_n`` clears done and the fail bits while the TAP still sees done, so Capture-DR takes changing bits.
+     - medium
+     - The TAP copies the result into its own register, cleared only by ``trst_n`` or a new start. See also S1.
+     - bench ``mbist`` (``rst_n`` after the run, same result read)
+   * - R8
+     - The macro timing view is typical only. The kit's flops are 1.44 to 1.61 times slower at SS, so a 10% derate leaves macro paths 75 to 110 ps optimistic.
+     - medium
+     - The SDC derates macro arcs by 1.5 late at SS and by the kit's FF to TT flop ratio early at FF. Figures that rest on them are estimates.
+     - timing run record (derate shown on the worst macro read at SS and the worst macro input hold at FF)
+   * - R9
+     - From reset both lanes idle while the first volume builds, so a workload of one volume is not the peak case, and every traversal run needs a full build.
+     - medium
+     - The workload builds one volume, swaps, and streams a second while both lanes traverse. Power is taken over that phase. Each other run builds at most one volume.
+     - bench ``workload`` (``phase2_start_ns`` to ``phase2_end_ns``), power window in the sign-off configuration
+   * - R10
+     - The lanes' band under the macro row was too small beside full-height side columns (over 70% local density under 1,280 crossbar wires).
+     - medium
+     - The south band runs the full die width and the side columns stand beside the macro row only.
+     - first placement's density and congestion of the south band, in runs/
+   * - R11
+     - Three lanes offer about 1.13 records a cycle to ``seg_out``, which takes one.
+     - medium
+     - ``NUM_LANES`` = 3 only after the record format is revisited. The workload reports records and visits per cycle.
+     - ``records_per_kcycle`` and ``visits_per_kcycle`` from the workload, lane decision in the plan
+   * - R12
+     - M7 is vertical, so the voxel bus can cross the macro row only on M6. Straps on M5 and M6 took signal tracks. The south edge has 41 pins.
+     - low
+     - The bus uses M6, power below M8 is rails, M5 ties and via stacks only, and the south edge has 41 pins.
+     - CI floorplan check (pin sides, layers), sign-off routing top layer M7
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The TAP's first synchronizer stage samples done, then ``rst_n`` clears done and the fail bits before the copy, so the TAP publishes a finished run with every macro passing.
+     - high
+     - The TAP samples done again three ``tck`` cycles after the copy. If it has fallen, the run is reported aborted, never passed.
+     - bench ``mbist`` (``rst_n`` inside the confirm window)
+   * - S2
+     - A ray parallel to an axis has infinite entry and exit on that axis, so two such rays at different positions have equal state and choose the same children.
+     - high
+     - The descriptor carries a parallel flag per axis, with the ray's coordinate in that axis's fields. The child half on that axis is the coordinate bit of the level.
+     - bench ``lone_ray`` (two rays along +z at x = 8 and x = 200)
+   * - S3
+     - A swap waits for a building volume whose stream stops, so every later packet, and MBIST, waits for ever.
+     - high
+     - A waiting swap abandons the build after 65,536 cycles without a beat of that volume.
+     - bench ``swaps``
+   * - S4
+     - A swap that arrives while a new volume has started but not yet claimed a slot finds nothing building and nothing complete, so it does nothing and the new volume is never rendered.
+     - medium
+     - With no complete volume held, a swap also waits for a pending volume to claim its slot and complete.
+     - bench ``swaps`` (swap in the first 4,096 beats, and after a cut-short volume)
+   * - S5
+     - Scan shifting changes the ``test_mode`` synchronizer, and shifting the MBIST done flop makes the TAP copy fail bits again.
+     - medium
+     - The ``test_mode`` synchronizer stays off the chains. The TAP copies once per start, and never while ``test_mode`` is high.
+     - bench ``mbist`` (SCAN_MODE while a result is pending), scan chain check

@@ -1,0 +1,287 @@
+Rhea-ESS interface
+==================
+
+Rhea-ESS sits between the scan converter and the ray caster. It passes the voxel stream through unchanged, adds each brick's minimum and maximum on the brick's last beat, builds a min-max pyramid of each volume, and answers ray descriptors with the occupied bricks along each ray. This document gives everything that can be seen at the ports and in the TAP registers. Bit 0 is the least significant bit everywhere.
+
+Ports
+-----
+
+All ports except the TAP pins are synchronous to the rising edge of ``clk``. The TAP pins are synchronous to ``tck``.
+
+================================ ===== ====== ============================================================
+Port                             Width Dir    Function
+================================ ===== ====== ============================================================
+``clk``                          1     in     block clock, 850 MHz
+``rst_n``                        1     in     asynchronous reset of the ``clk`` domain, active low
+``vox_in_valid``                 1     in     beat valid
+``vox_in_first``                 1     in     first beat of a volume, qualified by ``vox_in_valid``
+``vox_in_data``                  64    in     eight voxels, voxel *i* in bits ``8i+7:8i``
+``ray_in_valid``                 1     in     packet valid
+``ray_in_ready``                 1     out    packet accepted when valid and ready are both high
+``ray_in_data``                  128   in     ray descriptor or configuration packet
+``vox_out_valid``                1     out    ``vox_in_valid`` four cycles later
+``vox_out_first``                1     out    ``vox_in_first`` four cycles later
+``vox_out_data``                 64    out    ``vox_in_data`` four cycles later, in every cycle
+``vox_out_brick_last``           1     out    last beat of an aligned brick
+``vox_out_brick_min``            8     out    minimum voxel of the brick while ``vox_out_brick_last`` is high, else 0
+``vox_out_brick_max``            8     out    maximum voxel of the brick while ``vox_out_brick_last`` is high, else 0
+``seg_out_valid``                1     out    record valid
+``seg_out_ready``                1     in     record accepted when valid and ready are both high
+``seg_out_data``                 64    out    segment or event record
+``tck``                          1     in     TAP clock, 50 MHz, asynchronous to ``clk``
+``trst_n``                       1     in     asynchronous TAP reset, active low
+``tms``                          1     in     TAP mode select
+``tdi``                          1     in     TAP data in
+``tdo``                          1     out    TAP data out, changes on the falling edge of ``tck``
+``tdo_en``                       1     out    high while ``tdo`` drives data (Shift-IR and Shift-DR)
+``scan_en``                      1     in     scan shift enable, also the clock-gate test enable
+``scan_in``                      16    in     scan chain inputs
+``scan_out``                     16    out    scan chain outputs
+================================ ===== ====== ============================================================
+
+The scan chains are stitched after placement. In the RTL ``scan_in`` is unread and ``scan_out`` is driven low.
+
+Volumes and the voxel stream
+----------------------------
+
+A volume is 256 x 256 x 256 voxels of 8 bits. It arrives as 4,096 bricks of 16 x 16 x 16 voxels, 512 beats a brick, so a volume is 2,097,152 beats. The order of the beats inside a brick is free. Bricks arrive in Morton order of the brick coordinate: brick number *b* (12 bits) has ``bx = {b[9], b[6], b[3], b[0]}``, ``by = {b[10], b[7], b[4], b[1]}`` and ``bz = {b[11], b[8], b[5], b[2]}``. The stream is valid-only. There is no back-pressure, and gaps of any length may occur between beats.
+
+``vox_in_first`` marks the first beat of a volume. It aligns the brick and beat counters. A beat with ``vox_in_first`` low continues the current volume.
+
+Pass-through
+~~~~~~~~~~~~
+
+``vox_out_valid``, ``vox_out_first`` and ``vox_out_data`` repeat the inputs exactly four cycles later. ``vox_out_data`` follows ``vox_in_data`` in every cycle, valid or not. On the 512th beat of each aligned brick ``vox_out_brick_last`` is high and ``vox_out_brick_min`` and ``vox_out_brick_max`` give the smallest and largest of the brick's 4,096 voxels. In every other cycle all three are 0.
+
+After ``rst_n`` the stream is unaligned. Beats then pass through with ``vox_out_brick_last`` low, and nothing is built, until the next ``vox_in_first``. Beats that arrive while the block is in reset are dropped (``vox_out_valid`` stays low for them).
+
+Pyramid and volume slots
+------------------------
+
+A node holds the minimum and maximum of the voxels below it. A group is the eight children of one node, 128 bits, with child *c* in bits ``16c+15:16c`` (minimum in the low byte, maximum in the high byte). The child index is ``c = {z, y, x}``, one bit of half per axis.
+
+======== ===== ====== ==================================================
+Level    Nodes Groups Node of a group
+======== ===== ====== ==================================================
+L0       4096  512    brick *b* is child ``b[2:0]`` of group ``b[11:3]``
+L1       512   64     node *n* is child ``n[2:0]`` of group ``n[8:3]``
+L2       64    8      node *n* is child ``n[2:0]`` of group ``n[5:3]``
+L3       8     1      node *n* is child *n* of the only group
+root     1     none   minimum and maximum of the volume
+======== ===== ====== ==================================================
+
+The block holds two volume slots. Each slot is free, building, complete or rendering. After ``rst_n`` both slots are free and no volume is rendered.
+
+- A volume claims a slot at its first L0 group write, when its eighth brick closes (4,096 beats after ``vox_in_first``). It takes the free slot, or slot 0 when both are free. If no slot is free the whole volume is skipped by the builder. Its voxels still pass through with their sideband, and a volume-skipped record (reason 0) is sent.
+- A volume becomes complete when its last brick closes and every level up to the root is written. A volume-complete record is sent.
+- A volume cut short by ``vox_in_first`` is abandoned and its slot freed. A volume-skipped record (reason 1) is sent if it had claimed a slot.
+- A complete volume is held until a swap makes it the rendered volume. The slot that was rendering is freed at that moment.
+
+A volume that has seen ``vox_in_first`` but has not yet claimed a slot is called pending.
+
+Packets on the ray input
+------------------------
+
+A packet is accepted when ``ray_in_valid`` and ``ray_in_ready`` are both high. Bits ``127:125`` give its kind.
+
+===== ========== ==================================================================
+Kind  Name       Effect
+===== ========== ==================================================================
+0     RAY        traverse the rendered volume
+1     INTERVAL   set one opacity interval
+2     LANE       set the lane enable mask
+3     SWAP       render the newest complete volume
+4     FENCE      return a marker
+5-7   reserved   ignored, with an ignored-packet record
+===== ========== ==================================================================
+
+Every configuration packet (kinds 1 to 7) waits in the front end until every earlier ray has finished, and only then takes effect. A ray has finished when its ray-end record has been accepted at ``seg_out``. While a packet waits, ``ray_in_ready`` is low. A ray therefore sees one configuration from its start to its end.
+
+Ray descriptor
+~~~~~~~~~~~~~~
+
+A ray is given by its parameters at the root node in the frame in which every non-parallel direction component is positive. For an axis that the ray crosses, ``t0`` and ``t1`` are the ray parameters at which it crosses the volume's near and far planes on that axis (near is the low plane for a positive direction, the high plane for a negative one). Parameters are signed 16-bit integers in units that the host chooses. The ray starts at parameter 0, so the part of the ray at negative parameters is never reported.
+
+========= ====== =================================================================
+Bits      Field  Meaning
+========= ====== =================================================================
+127:125   kind   0
+124:109   tag    returned in every record of the ray
+108:106   sign   ``{z, y, x}``, 1 where the direction component is negative
+105:103   par    ``{z, y, x}``, 1 where the ray is parallel to the axis
+102:96    0      reserved, must be 0
+95:80     z.t1   far plane parameter, or 0 on a parallel axis
+79:64     z.t0   near plane parameter, or the position on a parallel axis
+63:48     y.t1
+47:32     y.t0
+31:16     x.t1
+15:0      x.t0
+========= ====== =================================================================
+
+On a parallel axis ``t0[7:0]`` is the ray's voxel coordinate on that axis and ``t0[15]`` is 1 when the ray lies outside the volume on that axis. ``t0[14:8]`` and ``t1`` are ignored there.
+
+Traversal
+~~~~~~~~~
+
+Each ray keeps a progress parameter *p*, which starts at 0, a current node and a depth *d* (0 at the root, 1 at an L3 node, 2 at an L2 node, 3 at an L1 node). A step at a node computes an interval for each of its eight children, picks one, and then acts. All arithmetic is exact on signed integers.
+
+Child intervals. For an axis that the ray crosses, with node parameters ``t0``, ``t1``, the midpoint is ``tm = floor((t0 + t1) / 2)`` (an arithmetic right shift of the 17-bit sum). The child's half on that axis in the ray's frame is ``h = c_axis XOR sign_axis``. Half 0 has the interval ``[t0, tm]`` and half 1 ``[tm, t1]``. For a parallel axis the child's interval is ``[-32768, 32767]`` if ``c_axis`` equals bit ``7 - d`` of the ray's coordinate and ``t0[15]`` is 0, and ``[32767, -32768]`` otherwise. A child's entry ``e`` is the largest of its three lower ends and its exit ``x`` the smallest of its three upper ends.
+
+Choice. A child qualifies when it is hit (``e < x``), occupied, and ahead of the ray (``x > p``). It is occupied when, for at least one enabled opacity interval ``[low, high]``, ``min <= high`` and ``max >= low``. The chosen child is the qualifying child with the smallest ``e``. Ties go to the lowest child index.
+
+Action.
+
+- A chosen child at depth 0 to 2 is entered: it becomes the current node at depth ``d + 1``, with the parameters of its interval on each crossed axis. A parallel axis keeps its coordinate.
+- A chosen child at depth 3 is a brick. A segment record is sent for it with entry ``max(e, p)`` and exit ``x``, and *p* becomes ``x``. The node stays current.
+- With no qualifying child, the node is left. At depth 0 the ray ends and its ray-end record is sent. Otherwise *p* becomes ``max(p, X)``, where ``X`` is the node's own exit (smallest of its upper ends on the crossed axes, 32767 if it crosses none), and the parent becomes current again.
+
+Every node, brick and record of a ray follows from these rules, so the sequence of one ray's records is fixed. With no rendered volume every node reads as unoccupied, so a ray ends at its first step.
+
+Interval packet
+~~~~~~~~~~~~~~~
+
+========= ======== ==========================================
+Bits      Field    Meaning
+========= ======== ==========================================
+127:125   kind     1
+124:122   index    interval 0 to 7
+16        enable   1 enables the interval
+15:8      high     upper voxel value, inclusive
+7:0       low      lower voxel value, inclusive
+========= ======== ==========================================
+
+After ``rst_n`` every interval is disabled, so no node is occupied.
+
+Lane packet
+~~~~~~~~~~~
+
+Bits ``2:0`` are the lane enable mask. Rays are dispatched only to enabled lanes. A mask that enables no existing lane (bits at or above ``NUM_LANES`` are ignored) is not applied, and an ignored-packet record is sent. After ``rst_n`` every lane is enabled. The dispatch order among enabled lanes is free.
+
+Swap packet
+~~~~~~~~~~~
+
+A swap first waits, in the front end, while a slot is building. If no complete volume is held and a volume is pending, it also waits for that volume to claim a slot and then to complete. It then makes the newest complete volume the rendered one and sends a swap record. With no complete volume it changes nothing and says so in the record.
+
+A waiting swap counts the cycles since the last beat of the volume it waits for. When that count reaches 65,536 the build is abandoned (volume-skipped record, reason 2), its slot is freed, and the swap goes on with what is complete. The stream can then no longer block the ray input or MBIST.
+
+Fence packet
+~~~~~~~~~~~~
+
+Bits ``15:0`` are a marker. The fence record carries it in its tag field, after every record of every earlier ray.
+
+Records on ``seg_out``
+----------------------
+
+========= ======== ====================================================
+Bits      Field    Meaning
+========= ======== ====================================================
+63        last     1 on the ray-end record, 0 on every other record
+62:60     kind     record kind, table below
+59:44     tag      ray tag, fence marker, 0 for other events
+43:32     brick    brick number *b* of a segment, else 0
+31:16     exit     segment exit, else kind-specific
+15:0      entry    segment entry, else kind-specific
+========= ======== ====================================================
+
+===== ================= ==================================================================
+Kind  Record            Bits 31:0
+===== ================= ==================================================================
+0     segment           exit and entry parameters
+1     ray end           0
+2     fence             0
+3     swap              bit 0: a volume was made rendered; bit 1: its slot
+4     volume complete   bits 7:0 volume minimum, 15:8 maximum, bit 16 slot
+5     volume skipped    bits 1:0 reason (0 no free slot, 1 cut short, 2 abandoned idle)
+6     ignored packet    bits 2:0 packet kind, bits 5:3 lane mask of a lane packet
+7     reserved          never sent
+===== ================= ==================================================================
+
+Every ray ends with exactly one ray-end record. One ray's records leave in the order of the traversal. Records of different rays, and event records, may interleave in any order, except that a configuration packet's record follows every record of every earlier ray.
+
+Volume-complete and volume-skipped records come from the builder, which cannot wait. One of each kind is held. If a second event of the same kind arrives while one is held, the held one is replaced and the count of lost events is not kept. A volume takes over two million cycles, so a host that accepts records at all will not see this.
+
+Rates
+-----
+
+- The pass-through latency is exactly four cycles.
+- The builder accepts one beat every cycle. A volume completes within 64 cycles of its last beat.
+- A lone ray steps once every six cycles.
+- A lane visits one node group per cycle while six or more of its rays are ready and no bank collides.
+
+Where requests meet
+-------------------
+
+================================== ======================================================================
+Requests                           Outcome
+================================== ======================================================================
+two lanes on one bank              one wins by rotating priority; the other's step is cancelled and repeated
+builder write against a lane read  the write wins; the lane's step is cancelled and repeated
+segment against a full lane FIFO   the step is cancelled and repeated
+configuration against rays         the packet waits until every earlier ray has finished
+segment merge                      round robin between lanes and the front end's event queue; order free
+builder events against ``seg_out`` held one of each kind, never stall the builder
+MBIST against traffic              MBIST waits for empty lanes and an idle front end, then owns every macro
+swap against a build               the swap waits for the build, up to the idle limit above
+reset in mid-transfer              see Resets
+================================== ======================================================================
+
+A cancelled step changes no state, so the records of a ray do not depend on collisions.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain. It asserts asynchronously and is released through a two-stage synchronizer. Its minimum length is four ``clk`` cycles. While it is asserted, and for two cycles after it is released, ``ray_in_ready`` and ``seg_out_valid`` are low, ``vox_out_valid`` is low for beats that arrived in reset, and every lane, slot, interval and pending packet is cleared. The TAP, its instruction and its registers (``test_mode``, MBIST_CTRL and MBIST_STATUS) are not changed by ``rst_n``. A transfer on ``ray_in`` or ``seg_out`` in the first cycle after the reset ends is the first of the new state.
+
+``trst_n`` resets the TAP asynchronously: Test-Logic-Reset, IDCODE in the instruction register, ``test_mode`` low, MBIST_CTRL and MBIST_STATUS cleared. Its minimum length is one ``tck`` period. Test-Logic-Reset reached through ``tms`` has the same effect. Both resets must be applied at power-up, since the ``test_mode`` synchronizer has no reset of its own. A running MBIST stops within three ``tck`` periods and two ``clk`` cycles, the macros return to function, and nothing is rendered until a new volume completes and a swap arrives.
+
+The two resets may be asserted alone or together, in any order and in any cycle. A ``tck`` to ``clk`` transfer cut by ``rst_n`` is taken again after the reset from the TAP register that still holds it.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1: its state machine, a 4-bit instruction register that captures ``0001`` in Capture-IR, IDCODE selected after reset, and BYPASS for every unused code. Registers shift least significant bit first, from ``tdi`` toward ``tdo``.
+
+==== ============== ====== =========================================================
+Code Instruction    Length Register
+==== ============== ====== =========================================================
+0001 IDCODE         32     ``0x1E55_0C3B`` (version 1, part 0xE550, manufacturer 0x61D)
+0010 SCAN_MODE      1      bit 0: ``test_mode``
+0011 MBIST_CTRL     1      bit 0: run
+0100 MBIST_STATUS   M + 3  read only, below
+1111 BYPASS         1      captures 0
+==== ============== ====== =========================================================
+
+*M* is the number of macros, ``6 + 2 * NUM_LANES``. Update-DR writes SCAN_MODE and MBIST_CTRL, and Capture-DR loads their present values.
+
+MBIST
+~~~~~
+
+Writing run = 1 when it was 0 starts a run. MBIST_STATUS is then cleared and armed. In the ``clk`` domain the run waits until the lanes are empty and the front end holds no packet, with ``ray_in_ready`` held low. A swap waiting for a build delays it up to the idle limit. The run then abandons any build, frees both slots and the rendered volume, and runs March C- (``{w0}; up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); {r0}``) over every macro in parallel, first with an all-zero background and then with a checkerboard (``0101...`` on even addresses, ``1010...`` on odd ones). A run takes about 5,200 ``clk`` cycles. The voxel pass-through continues throughout. After the run the builder waits for the next ``vox_in_first``.
+
+When the run ends, done rises in the ``clk`` domain and crosses to ``tck``. When the armed TAP sees done rise, and ``test_mode`` is low, it copies the fail bits, then samples done again three ``tck`` cycles later. If done is still high, the result is published (done = 1) and run is cleared. If not (a ``rst_n`` cleared it in the meantime), the run is reported aborted and run is cleared. The TAP copies at most once per start.
+
+================ =============================================================
+MBIST_STATUS bit Meaning
+================ =============================================================
+0                done: the run ended and the fail bits are valid
+1                aborted: a ``clk`` reset cut the result transfer
+2                busy: a run was started and has not been published or aborted
+3 + k            fail bit of macro *k*
+================ =============================================================
+
+A ``rst_n`` during a run, before done crosses, restarts the run when the reset ends, since run is still 1. A ``rst_n`` that aborts the result transfer may also start a run for the few ``tck`` cycles until the TAP clears run. The block has been reset already, so that run only holds ``ray_in_ready`` low until it stops. ``trst_n``, or writing run = 0, clears run and stops the march, leaving done, aborted and the fail bits at 0.
+
+========== ==================================
+Macro *k*  Instance
+========== ==================================
+0 to 3     L0 banks B0 to B3
+4          L1/L2 pair, low half
+5          L1/L2 pair, high half
+6 + 2i     lane *i* context store, low half
+7 + 2i     lane *i* context store, high half
+========== ==================================
+
+Scan
+~~~~
+
+SCAN_MODE with bit 0 set asserts ``test_mode``. In ``test_mode`` the ``rst_n`` pin drives the ``clk`` domain's reset directly, and ``scan_en`` enables the clock gates. ``test_mode`` is meant to be static while scan patterns run. The scan protocol is given in the integration notes.

@@ -1,0 +1,126 @@
+Rhea-ESS plan
+=============
+
+Rhea-ESS builds a min-max occupancy pyramid of each ultrasound volume as it streams past, and uses it to tell the ray caster which bricks a ray must sample. Voxels enter on the west edge and leave on the east edge unchanged, with each brick's minimum and maximum added on its last beat. Rays enter on the west edge, descend the pyramid in traversal lanes and leave on the east edge as occupied brick segments, front to back.
+
+The block is one flat ASAP7 level, ``rhea_ess``, clocked at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C. Synthesis runs in OpenROAD-flow-scripts, and every later stage is our own Tcl. What is seen at the ports and in the TAP registers is specified in the interface document (Rhea-ESS interface). The signals between units are listed in the unit interface notes (Unit interfaces).
+
+Units
+-----
+
+============================== ==================================================================
+Unit                           Function
+============================== ==================================================================
+``vox_ingress``                input registers, beat and brick counters, alignment
+``minmax_reducer``             eight-voxel min-max tree and brick accumulator
+``vox_pipe``                   four-cycle pass-through with the brick sideband
+``pyramid_builder``            group accumulators L0 to root, bottom-up writes, slot states, swap
+``node_store``                 L0 banks, L1/L2 pair, L3 flops, bank arbiters, return crossbar
+``ray_frontend``               packet decode, configuration registers, dispatch, configuration wait
+``trav_lane``                  24 ray slots, scheduler, six-stage step loop, context store
+``seg_merge``                  per-lane record FIFOs, builder event registers, merge into ``seg_out``
+``tap_ctrl``                   1149.1 TAP, instruction register, data registers, MBIST result copy
+``mbist_ctrl``                 March C- engine over every macro
+``test_ctrl``                  reset synchronizer, reset bypass, ``test_mode`` synchronizer
+``sram_256x128``, ``sram_256x64``, ``rf_128x64`` macro wrappers with input registers, MBIST mux and compare
+``clock_gate``, ``sync_2ff``, ``reset_sync`` cell wrappers
+============================== ==================================================================
+
+``NUM_LANES`` sets the number of traversal lanes. It is two, as chosen from the first synthesis (see Lane count below). The block then holds ten macros: four ``fakeram_256x128``, two ``fakeram_256x64`` and two ``fakeregfile_128x64`` for each lane.
+
+Memories
+--------
+
+================ ================================ ======================================
+Store            Macros                           Word
+================ ================================ ======================================
+L0 groups        four ``fakeram_256x128`` (B0-B3) bank ``group[1:0]``, word ``{slot, group[8:2]}``
+L1 and L2 groups two ``fakeram_256x64`` as one     word ``{slot, level, index}``
+                 128-bit bank (low, high half)
+L3 groups        flops in ``node_store``          one group a slot
+root             builder accumulator              sent in the volume-complete record
+ray contexts     two ``fakeregfile_128x64`` a lane word ``{slot[4:0], depth[1:0]}``
+================ ================================ ======================================
+
+A context is 128 bits: the node's six parameters (``t0`` and ``t1`` on each axis) in 96 bits and the rest unused. A lane's per-slot flops hold the ray's tag, signs, parallel flags, depth, progress and group path, and the register file holds one context for each depth of each ray.
+
+Every macro input is driven by a flop in its wrapper, placed beside the macro, with the MBIST mux ahead of that flop. The macro samples the flop one cycle after it is loaded and its data is valid in the cycle after that.
+
+Traversal lane
+--------------
+
+A step reads one group and either enters a child, sends a segment, or leaves the node. The six stages below form the step loop. A slot issues at most once every six cycles, and the scheduler issues one ready slot per cycle, so a lane visits one group per cycle while six or more of its rays are ready.
+
+====== ============================================================================================
+Stage  Work
+====== ============================================================================================
+S1     pick a ready slot, read its flops, register the context read and the group request
+S2     bank arbitration in ``node_store``, winner's address into the register beside the macro; context read at the register file
+S3     the bank macro samples its address; context data arrives; midpoints and child intervals
+S4     node data from the macro through the crossbar, occupancy of the eight children against up to eight intervals; child entry and exit finished
+S5     pick the nearest child that is hit, occupied and ahead of the ray
+S6     commit: context write, slot flops, record push, slot ready again
+====== ============================================================================================
+
+A request that loses arbitration, or a record that finds its FIFO full, cancels the step, and the slot repeats it. A cancelled step changes no state, so collisions change only timing, never records.
+
+Clocks, resets and modes
+------------------------
+
+========= ======== ============================================== ==============================
+Clock     Port     Period                                         Use
+========= ======== ============================================== ==============================
+``clk``   ``clk``  1.176 ns (func, capture, mbist), 10 ns (shift)  every unit but the TAP, macros
+``tck``   ``tck``  20 ns, asynchronous to ``clk``                  TAP and its registers
+========= ======== ============================================== ==============================
+
+========== ============= =========== ======= ==================
+Mode       ``test_mode`` ``scan_en`` MBIST   ``clk`` period
+========== ============= =========== ======= ==================
+func       0             0           off     1.176 ns
+shift      1             1           off     10 ns
+capture    1             0           off     1.176 ns
+mbist      0             0           running 1.176 ns
+========== ============= =========== ======= ==================
+
+``rst_n`` asserts asynchronously and is released through ``reset_sync``. Every other ``clk`` flop has a synchronous reset, so every one of them can be a scan flop (the kit has no scan flop with an asynchronous reset). In ``test_mode`` the ``rst_n`` pin drives the reset net directly. The TAP drives ``test_mode`` and the MBIST run bit into ``clk`` through ``sync_2ff``, and MBIST done returns through ``sync_2ff``. The fail bits are held stable while done is high and are copied on its synchronized rise. Every crossing and asynchronous input is bounded to one ``clk`` period.
+
+Test
+----
+
+- Scan covers every ``clk`` flop except the two ``reset_sync`` stages and the ``test_mode`` synchronizer, which must stay static while patterns shift. TAP flops are not scanned, since they hold the test setup.
+- 16 chains, balanced to within one flop and ordered by placement, with no link over 40 um and a lockup latch (``DLLx1``) wherever consecutive cells sit on different clock gates or top branches of the tree. Clock gates (``ICGx1``) take ``scan_en`` on their test enable.
+- MBIST runs March C- at speed on every macro in parallel with a solid and a checkerboard background, 10 operations a word and 256 words, so 5,120 operations plus a few cycles of start and drain. Each macro has a sticky fail bit.
+
+Floorplan
+---------
+
+The first estimate was 6,500 um2 of standard cells (8,000 flops at 0.36 um2 and 40,000 other cells at 0.09 um2) and 8,000 um2 of macros. At 54% that is a core of about 201 x 134 um. The outline is derived again from the first synthesis (runs/) and fixed at RTL freeze.
+
+- The L0 banks and the L1/L2 pair (stacked) stand in one row flush with the north edge, 84 um tall. Their pins face shared channels about 12 um wide: the pair and B0, B1 and B2, and B3 alone toward the east column. Macro backs abut. The channels hold the bank registers, MBIST compare and hold buffers.
+- The west column beside the macro row holds ``vox_ingress``, ``minmax_reducer``, ``pyramid_builder`` and ``ray_frontend``, and the east column ``seg_merge`` and the voxel output registers.
+- The south band under the macro row runs the full die width (about 201 x 50 um) and holds the lanes, lane 0 west and lane 1 east. Each lane's register-file pair stands flush with the south edge with pins toward its lane.
+- The voxel bus crosses the die on M6, the horizontal layer over the macro row (the macros block M1 to M4, and M5 and M7 are vertical).
+- The TAP, ``mbist_ctrl`` and ``test_ctrl`` sit near the south centre. Scan pins are spread along the south edge, one pair per 12.5 um.
+- Signals use M1 to M7. The mesh that carries current across the block is on M8 (horizontal) and M9 (vertical), fed by bumps every 50 um for each rail. Below it there are only the M1/M2 rails, M5 straps that tie the rails and the macros' M4 supply pins, and via stacks from M5 to M8.
+- ``clk`` enters at the south centre. The tree clocks the macros about 60 ps ahead of the flops, which meets the macros' 50 ps hold without delay chains. Skew is measured over flops.
+
+Budgets
+-------
+
+- Step loop at SS: 1.176 ns less 35 ps of uncertainty and 5% derate leaves about 1.08 ns a stage. S4 is the widest: about 330 ps of macro output (the typical view derated by 1.5) less the 60 ps early macro clock, 150 ps of crossbar and wire, and 260 ps of interval test and setup, about 750 ps with derate. These figures rest on the macros' typical view and are estimates.
+- Pass-through: input register, min-max tree, brick combine, output register, four cycles.
+- Builder: one beat a cycle, so a volume takes 2,097,152 cycles plus the final group writes.
+- IR drop: 3% at 1.25 times peak is 2.4% at the peak that the workload gives, since static drop is linear in current.
+- Records: a dense volume gives about 0.38 records a visit, so two lanes offer about 0.76 records a cycle to ``seg_out``, which takes one.
+- Scan: about 8,000 flops in 16 chains gives chains of about 500.
+
+Lane count
+----------
+
+``NUM_LANES`` may be 1 to 3 and is set to bring the cell count nearest 48,000. Three lanes would offer about 1.13 records a cycle to ``seg_out`` and stall on the output, so three is not taken unless the record format changes. The counts of the first synthesis and the decision are recorded in runs/.
+
+Verification
+------------
+
+The reference model (``model/``) was written from the interface document before the RTL. The top-level testbench was written from the same document by an engineer who did not write the RTL. It checks every port in every cycle where the interface states a value, and every record bit for bit against the model.

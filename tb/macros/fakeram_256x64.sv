@@ -1,0 +1,25 @@
+// Behavioural model of the 256x64 single-port SRAM macro.
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [63:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [63:0] mem [0:255];
+  logic [63:0] read_word;
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      read_word = mem[addr_in];
+      if (macro_fault_pkg::path_matches($sformatf("%m")))
+        read_word[macro_fault_pkg::stuck_bit] = 1'b1;
+      rd_out <= read_word;
+    end
+  end
+
+endmodule

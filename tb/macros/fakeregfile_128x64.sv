@@ -1,0 +1,31 @@
+// Behavioural model of the 128x64 register file with one read and one write port.
+module fakeregfile_128x64 (
+  output logic [63:0] rdata_out,
+  input  logic [6:0]  raddr_in,
+  input  logic        ren_in,
+  input  logic        rclk,
+  input  logic [6:0]  waddr_in,
+  input  logic        wen_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        wclk
+);
+
+  logic [63:0] mem [0:127];
+  logic [63:0] read_word;
+
+  always_ff @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      read_word = mem[raddr_in];
+      if (macro_fault_pkg::path_matches($sformatf("%m")))
+        read_word[macro_fault_pkg::stuck_bit] = 1'b1;
+      rdata_out <= read_word;
+    end
+  end
+
+endmodule
