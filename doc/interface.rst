@@ -75,7 +75,10 @@ The block holds two volume slots. Each slot is free, building, complete or rende
 - A volume claims a slot at its first L0 group write, when its eighth brick closes (4,096 beats after ``vox_in_first``). It takes the free slot, or slot 0 when both are free. If no slot is free the whole volume is skipped by the builder. Its voxels still pass through with their sideband, and a volume-skipped record (reason 0) is sent.
 - A volume becomes complete when its last brick closes and every level up to the root is written. A volume-complete record is sent.
 - A volume cut short by ``vox_in_first`` is abandoned and its slot freed. A volume-skipped record (reason 1) is sent if it had claimed a slot.
-- A complete volume is held until a swap makes it the rendered volume. The slot that was rendering is freed at that moment.
+- A complete volume is held until a swap makes it the rendered volume. Every other slot, the one that was rendering and an older complete one, is freed at that moment.
+- MBIST abandons any build and frees both slots and the rendered volume, with no record.
+
+Beats after the 2,097,152nd without a new ``vox_in_first`` keep the brick count going (modulo 4,096) and the sideband, but build nothing.
 
 A volume that has seen ``vox_in_first`` but has not yet claimed a slot is called pending.
 
@@ -162,7 +165,7 @@ Swap packet
 
 A swap first waits, in the front end, while a slot is building. If no complete volume is held and a volume is pending, it also waits for that volume to claim a slot and then to complete. It then makes the newest complete volume the rendered one and sends a swap record. With no complete volume it changes nothing and says so in the record.
 
-A waiting swap counts the cycles since the last beat of the volume it waits for. When that count reaches 65,536 the build is abandoned (volume-skipped record, reason 2), its slot is freed, and the swap goes on with what is complete. The stream can then no longer block the ray input or MBIST.
+A waiting swap counts the cycles since the last beat of the volume it waits for. When that count reaches 65,536 the build is abandoned (volume-skipped record, reason 2, also for a pending volume), its slot is freed, and the swap goes on with what is complete. The stream can then no longer block the ray input or MBIST.
 
 Fence packet
 ~~~~~~~~~~~~
@@ -222,6 +225,7 @@ segment merge                      round robin between lanes and the front end's
 builder events against ``seg_out`` held one of each kind, never stall the builder
 MBIST against traffic              MBIST waits for empty lanes and an idle front end, then owns every macro
 swap against a build               the swap waits for the build, up to the idle limit above
+slot claim and swap in one cycle   the claim sees the slots as they were before the swap
 reset in mid-transfer              see Resets
 ================================== ======================================================================
 

@@ -17,16 +17,16 @@ Signal         From           Meaning
 Voxel path
 ----------
 
-``vox_ingress`` registers the inputs (stage 1) and keeps the beat and brick counters. ``beat_*`` are stage-1 registers. ``beat_aligned`` is high once a ``vox_in_first`` has been seen since reset. ``beat_brick_last`` marks the 512th beat of an aligned brick and ``beat_brick`` is that brick's number (0 to 4095), counted from ``vox_in_first``.
+``vox_ingress`` registers the inputs (stage 1) and keeps the beat and brick counters. ``beat_*`` are stage-1 registers. ``beat_brick_last`` marks the 512th beat of an aligned brick, and ``beat_brick`` holds that brick's number (0 to 4095), counted from ``vox_in_first``. Alignment is internal to the ingress.
 
-``minmax_reducer`` reduces the eight voxels of a beat in stage 2 and folds them into the brick accumulator in stage 3. ``brick_done`` is a stage-3 pulse on the last beat of an aligned brick, with ``brick_num``, ``brick_min`` and ``brick_max`` valid with it.
+``minmax_reducer`` reduces the eight voxels of a beat in stage 2 and folds them into the brick accumulator in stage 3. ``beat_first`` restarts the accumulator. ``brick_done`` is a stage-3 pulse on the last beat of an aligned brick, with ``brick_num``, ``brick_min`` and ``brick_max`` valid with it. ``fold_valid`` and ``fold_first`` are ``beat_valid`` and ``beat_first`` delayed to stage 3, so the builder sees a new volume's first beat after the last brick of the one before.
 
-``vox_pipe`` delays ``beat_valid``, ``beat_first`` and ``beat_data`` to stage 4, the output registers, and registers the sideband from ``brick_done`` beside them. Stage 4 is the port, four cycles after the input pins.
+``vox_pipe`` delays ``beat_valid``, ``beat_first`` and ``beat_data`` to stage 4, the output registers, and registers the sideband from ``brick_done`` beside them. Stage 4 is the port, four cycles after the input pins. Neither the reducer nor the pipe has a reset, since every valid bit they carry comes from the reset ingress.
 
 Builder, slots and swap
 -----------------------
 
-``pyramid_builder`` takes ``brick_done`` and builds groups bottom-up. It claims slots, keeps the slot states and the rendered slot, and writes groups through the ``bw_*`` port of ``node_store``.
+``pyramid_builder`` takes ``brick_done``, ``fold_valid`` and ``fold_first`` and builds groups bottom-up. It claims slots, keeps the slot states and the rendered slot, and writes groups through the ``bw_*`` port of ``node_store``.
 
 =========================== ===== ===============================================================
 Signal                      Width Meaning
