@@ -112,7 +112,7 @@ Bits      Field  Meaning
 124:109   tag    returned in every record of the ray
 108:106   sign   ``{z, y, x}``, 1 where the direction component is negative
 105:103   par    ``{z, y, x}``, 1 where the ray is parallel to the axis
-102:96    0      reserved, must be 0
+102:96    0      reserved, ignored
 95:80     z.t1   far plane parameter, or 0 on a parallel axis
 79:64     z.t0   near plane parameter, or the position on a parallel axis
 63:48     y.t1
@@ -192,7 +192,7 @@ Kind  Record            Bits 31:0
 0     segment           exit and entry parameters
 1     ray end           0
 2     fence             0
-3     swap              bit 0: a volume was made rendered; bit 1: its slot
+3     swap              bit 0: a volume was made rendered; bit 1: its slot (0 if none)
 4     volume complete   bits 7:0 volume minimum, 15:8 maximum, bit 16 slot
 5     volume skipped    bits 1:0 reason (0 no free slot, 1 cut short, 2 abandoned idle)
 6     ignored packet    bits 2:0 packet kind, bits 5:3 lane mask of a lane packet
