@@ -42,7 +42,7 @@ root             builder accumulator              sent in the volume-complete re
 ray contexts     two ``fakeregfile_128x64`` a lane word ``{slot[4:0], depth[1:0]}``
 ================ ================================ ======================================
 
-A context is 128 bits: the node's six parameters (``t0`` and ``t1`` on each axis) in 96 bits and the rest unused. A lane's per-slot flops hold the ray's tag, signs, parallel flags, depth, progress and group path, and the register file holds one context for each depth of each ray.
+A context is 128 bits: the ray's tag, signs and parallel flags and the node's six parameters (``t0`` and ``t1`` on each axis), 118 bits in the order of the dispatched ray, with ten unused bits. Tag, signs and flags are copied into the context at every depth rather than kept in per-slot flops, which saves about 530 flops and a 22-bit 24:1 multiplexer a lane. The per-slot flops hold valid, depth, progress and group path only.
 
 Every macro input is driven by a flop in its wrapper, placed beside the macro, with the MBIST mux ahead of that flop. The macro samples the flop one cycle after it is loaded and its data is valid in the cycle after that.
 
