@@ -17,6 +17,7 @@
     "rtl/pyramid_builder.sv",
     "rtl/node_store.sv",
     "rtl/ray_frontend.sv",
+    "rtl/child_test.sv",
     "rtl/trav_lane.sv",
     "rtl/seg_merge.sv",
     "rtl/rhea_ess.sv"
@@ -30,12 +31,12 @@
   "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "rhea_tb",
-    "files": ["tb/macros/macro_fault_pkg.sv", "model/rhea_model_pkg.sv", "tb/rhea_tb.sv"],
+    "files": ["tb/macros/macro_fault_pkg.sv", "model/rhea_model_pkg.sv", "tb/rhea_stim_pkg.sv", "tb/rhea_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=throughput", "+test=traverse", "+test=mbist", "+test=mbist_fault", "+test=resets", "+test=swap_wait", "+test=tap"]
   },
   "spec": "doc/interface.rst",
   "model": "model/rhea_model_pkg.sv",

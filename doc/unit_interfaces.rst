@@ -37,6 +37,7 @@ Signal                      Width Meaning
 ``bw_addr``                 8     L0: ``{slot, group[8:2]}``; pair: ``{slot, level, index[5:0]}`` (level 0 is L1, 1 is L2)
 ``bw_data``                 128   the group, child *c* in bits ``16c+15:16c``
 ``bw_l3_we``                1     write the L3 group of ``bw_l3_slot`` into the flops of ``node_store``
+``bw_l3_slot``              1     slot of the L3 group write
 ``bw_l3_data``              128   the L3 group
 ``render_valid``            1     a volume is rendered
 ``render_slot``             1     its slot

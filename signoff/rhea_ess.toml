@@ -36,3 +36,31 @@ sdc = ["constraints/capture.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+
+# PORTS THAT THE LIMITS LEAVE OPEN
+# Clocks and resets have no budget, only the driver of every input.
+[[timing.port]]
+name = ["clk", "tck", "rst_n", "trst_n"]
+modes = ["func", "shift", "capture", "mbist"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Functional ports keep their functional budgets in shift, where they reach scan flops.
+[[timing.port]]
+name = "vox_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.59]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "vox_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.53]
+load_ff = 10
+
+[[timing.port]]
+name = ["ray_in_*", "seg_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
