@@ -53,7 +53,7 @@ Pass-through
 
 ``vox_out_valid``, ``vox_out_first`` and ``vox_out_data`` repeat the inputs exactly four cycles later. ``vox_out_data`` follows ``vox_in_data`` in every cycle, valid or not. On the 512th beat of each aligned brick ``vox_out_brick_last`` is high and ``vox_out_brick_min`` and ``vox_out_brick_max`` give the smallest and largest of the brick's 4,096 voxels. In every other cycle all three are 0.
 
-After ``rst_n`` the stream is unaligned. Beats then pass through with ``vox_out_brick_last`` low, and nothing is built, until the next ``vox_in_first``. Beats that arrive while the block is in reset are dropped (``vox_out_valid`` stays low for them).
+Beats already in the pass-through when ``rst_n`` is asserted leave normally, with their sideband. After ``rst_n`` the stream is unaligned. Beats then pass through with ``vox_out_brick_last`` low, and nothing is built, until the next ``vox_in_first``. Beats that arrive while the block is in reset are dropped (``vox_out_valid`` stays low for them).
 
 Pyramid and volume slots
 ------------------------
@@ -195,11 +195,11 @@ Kind  Record            Bits 31:0
 3     swap              bit 0: a volume was made rendered; bit 1: its slot (0 if none)
 4     volume complete   bits 7:0 volume minimum, 15:8 maximum, bit 16 slot
 5     volume skipped    bits 1:0 reason (0 no free slot, 1 cut short, 2 abandoned idle)
-6     ignored packet    bits 2:0 packet kind, bits 5:3 lane mask of a lane packet
+6     ignored packet    bits 2:0 packet kind, bits 5:3 lane mask of a lane packet as sent
 7     reserved          never sent
 ===== ================= ==================================================================
 
-Every ray ends with exactly one ray-end record. One ray's records leave in the order of the traversal. Records of different rays, and event records, may interleave in any order, except that a configuration packet's record follows every record of every earlier ray.
+A record, once ``seg_out_valid`` is high, stays on ``seg_out_data`` unchanged until it is accepted. Every ray ends with exactly one ray-end record. One ray's records leave in the order of the traversal. Records of different rays, and event records, may interleave in any order, except that a configuration packet's record follows every record of every earlier ray.
 
 Volume-complete and volume-skipped records come from the builder, which cannot wait. One of each kind is held. If a second event of the same kind arrives while one is held, the held one is replaced and the count of lost events is not kept. A volume takes over two million cycles, so a host that accepts records at all will not see this.
 
@@ -234,7 +234,7 @@ A cancelled step changes no state, so the records of a ray do not depend on coll
 Resets
 ------
 
-``rst_n`` resets the ``clk`` domain. It asserts asynchronously and is released through a two-stage synchronizer. Its minimum length is four ``clk`` cycles. While it is asserted, and for two cycles after it is released, ``ray_in_ready`` and ``seg_out_valid`` are low, ``vox_out_valid`` is low for beats that arrived in reset, and every lane, slot, interval and pending packet is cleared. The TAP, its instruction and its registers (``test_mode``, MBIST_CTRL and MBIST_STATUS) are not changed by ``rst_n``. A transfer on ``ray_in`` or ``seg_out`` in the first cycle after the reset ends is the first of the new state.
+``rst_n`` resets the ``clk`` domain. It asserts asynchronously and is released through a two-stage synchronizer. Its minimum length is four ``clk`` cycles. While it is asserted, and outside ``test_mode`` for two cycles after it is released, ``ray_in_ready`` and ``seg_out_valid`` are low, ``vox_out_valid`` is low for beats that arrived in reset, and every lane, slot, interval and pending packet is cleared. The TAP, its instruction and its registers (``test_mode``, MBIST_CTRL and MBIST_STATUS) are not changed by ``rst_n``. A transfer on ``ray_in`` or ``seg_out`` in the first cycle after the reset ends is the first of the new state.
 
 ``trst_n`` resets the TAP asynchronously: Test-Logic-Reset, IDCODE in the instruction register, ``test_mode`` low, MBIST_CTRL and MBIST_STATUS cleared. Its minimum length is one ``tck`` period. Test-Logic-Reset reached through ``tms`` has the same effect. Both resets must be applied at power-up, since the ``test_mode`` synchronizer has no reset of its own. A running MBIST stops within three ``tck`` periods and two ``clk`` cycles, the macros return to function, and nothing is rendered until a new volume completes and a swap arrives.
 
@@ -255,14 +255,14 @@ Code Instruction    Length Register
 1111 BYPASS         1      captures 0
 ==== ============== ====== =========================================================
 
-*M* is the number of macros, ``6 + 2 * NUM_LANES``. Update-DR writes SCAN_MODE and MBIST_CTRL, and Capture-DR loads their present values.
+*M* is the number of macros, ``6 + 2 * NUM_LANES``. Update-DR writes SCAN_MODE and MBIST_CTRL, and Capture-DR loads their present values, so a read must shift in the value to keep.
 
 MBIST
 ~~~~~
 
-Writing run = 1 when it was 0 starts a run. MBIST_STATUS is then cleared and armed. In the ``clk`` domain the run waits until the lanes are empty and the front end holds no packet, with ``ray_in_ready`` held low. A swap waiting for a build delays it up to the idle limit. The run then abandons any build, frees both slots and the rendered volume, and runs March C- (``{w0}; up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); {r0}``) over every macro in parallel, first with an all-zero background and then with a checkerboard (``0101...`` on even addresses, ``1010...`` on odd ones). A run takes about 5,200 ``clk`` cycles. The voxel pass-through continues throughout. After the run the builder waits for the next ``vox_in_first``.
+Writing run = 1 when it was 0 starts a run. MBIST_STATUS is then cleared and armed. In the ``clk`` domain the run waits until the lanes are empty and the front end holds no packet, with ``ray_in_ready`` held low. Records still waiting in the merge do not delay it. A swap waiting for a build delays it up to the idle limit. The run then abandons any build, frees both slots and the rendered volume, and runs March C- (``{w0}; up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); {r0}``) over every macro in parallel, first with an all-zero background and then with a checkerboard (``0101...`` on even addresses, ``1010...`` on odd ones). A run takes about 5,200 ``clk`` cycles. The voxel pass-through continues throughout. After the run the builder waits for the next ``vox_in_first``.
 
-When the run ends, done rises in the ``clk`` domain and crosses to ``tck``. When the armed TAP sees done rise, and ``test_mode`` is low, it copies the fail bits, then samples done again three ``tck`` cycles later. If done is still high, the result is published (done = 1) and run is cleared. If not (a ``rst_n`` cleared it in the meantime), the run is reported aborted and run is cleared. The TAP copies at most once per start.
+When the run ends, done rises in the ``clk`` domain and crosses to ``tck``. When the armed TAP sees done rise, and ``test_mode`` is low, it copies the fail bits, then samples done again three ``tck`` cycles later. If done is still high, the result is published (done = 1) and run is cleared. If not (a ``rst_n`` cleared it in the meantime), the run is reported aborted and run is cleared. The TAP copies at most once per start. A done that rises while ``test_mode`` is high is not copied, and MBIST_STATUS then stays busy until a new start or ``trst_n``.
 
 ================ =============================================================
 MBIST_STATUS bit Meaning

@@ -39,7 +39,6 @@ module ray_frontend
   // A packet goes straight into the held packet register when that is free, else into
   // the skid register. Ready is a flop, so it drops as soon as the skid register fills.
   logic             ready_q;
-  logic             awake;       // low in the first cycle after reset
   logic             accept;
   logic [PKT_W-1:0] port_data;
   logic             port_is_cfg;
@@ -111,13 +110,10 @@ module ray_frontend
 
   // READY
   always_ff @(posedge clk) begin
-    if (rst) begin
-      awake   <= 1'b0;
-      ready_q <= 1'b0;
-    end else begin
-      awake   <= 1'b1;
-      ready_q <= awake & ~mbist_req & ~skid_valid_next & ~pkt_cfg_next;
-    end
+    if (rst)
+      ready_q <= 1'b1;
+    else
+      ready_q <= ~mbist_req & ~skid_valid_next & ~pkt_cfg_next;
   end
 
   // LANE DISPATCH

@@ -38,7 +38,6 @@ module rhea_ess
 
   // RESET AND TEST CONTROL
   logic rst;
-  logic test_mode;
   logic cg_test_en;
   logic test_mode_tck;
 
@@ -48,7 +47,6 @@ module rhea_ess
     .scan_en       (scan_en),
     .test_mode_tck (test_mode_tck),
     .rst           (rst),
-    .test_mode     (test_mode),
     .cg_test_en    (cg_test_en)
   );
 

@@ -5,9 +5,10 @@ module test_ctrl (
   input  logic scan_en,
   input  logic test_mode_tck,
   output logic rst,
-  output logic test_mode,
   output logic cg_test_en
 );
+
+  logic test_mode;
 
   // RESET SYNCHRONIZER
   logic rst_sync;

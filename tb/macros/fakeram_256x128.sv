@@ -10,13 +10,27 @@ module fakeram_256x128 (
 
   logic [127:0] mem [0:255];
   logic [127:0] read_word;
+  string        instance_path;
+  int unsigned  fault_serial;
+  logic         stuck;
+
+  // FAULT HOOK
+  initial begin
+    instance_path = $sformatf("%m");
+    fault_serial  = 32'hFFFF_FFFF;
+    stuck         = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in)
         mem[addr_in] <= wd_in;
       read_word = mem[addr_in];
-      if (macro_fault_pkg::path_matches($sformatf("%m")))
+      if (fault_serial != macro_fault_pkg::serial) begin
+        stuck        = macro_fault_pkg::path_matches(instance_path);
+        fault_serial = macro_fault_pkg::serial;
+      end
+      if (stuck)
         read_word[macro_fault_pkg::stuck_bit] = 1'b1;
       rd_out <= read_word;
     end

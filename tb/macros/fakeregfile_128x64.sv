@@ -13,6 +13,16 @@ module fakeregfile_128x64 (
 
   logic [63:0] mem [0:127];
   logic [63:0] read_word;
+  string       instance_path;
+  int unsigned fault_serial;
+  logic        stuck;
+
+  // FAULT HOOK
+  initial begin
+    instance_path = $sformatf("%m");
+    fault_serial  = 32'hFFFF_FFFF;
+    stuck         = 1'b0;
+  end
 
   always_ff @(posedge wclk) begin
     if (wen_in)
@@ -22,7 +32,11 @@ module fakeregfile_128x64 (
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       read_word = mem[raddr_in];
-      if (macro_fault_pkg::path_matches($sformatf("%m")))
+      if (fault_serial != macro_fault_pkg::serial) begin
+        stuck        = macro_fault_pkg::path_matches(instance_path);
+        fault_serial = macro_fault_pkg::serial;
+      end
+      if (stuck)
         read_word[macro_fault_pkg::stuck_bit] = 1'b1;
       rdata_out <= read_word;
     end
