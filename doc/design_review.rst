@@ -29,27 +29,27 @@ Plan review
      - With the address register loaded at the end of S2 the macro data arrives in S4, not S3, so the loop needed a seventh stage.
      - high
      - S3 is the address stage and S4 carries macro output, crossbar, wire and interval tests.
-     - bench ``lone_ray`` (``step_cycles``), placed timing at SS with the worst S4 path in runs/
+     - bench ``throughput`` (lone ray, ``step_cycles``), placed timing at SS with the worst S4 path in runs/
    * - R4
      - LANE(mask 0), RAY, LANE(mask 3) never dispatches the ray, and the second packet waits for it for ever.
      - high
      - A mask that enables no existing lane is not applied and is reported by an ignored-packet record.
-     - bench ``config``
+     - bench ``throughput`` (mask 0, a ray, mask 3)
    * - R5
      - A fence takes effect while an earlier ray's last records still sit in a lane FIFO behind ``seg_out_ready`` low, so the marker overtakes them.
      - medium
      - A ray has finished only when its ray-end record is accepted at ``seg_out``. Configuration packets wait for that.
-     - bench ``config`` (fence after held-back records)
+     - bench ``throughput`` (fence behind 70 rays held by ``seg_out_ready`` low)
    * - R6
      - ``rst_n`` mid-volume restarts the counters on a mid-brick beat, and every later sideband is wrong until the next volume.
      - medium
      - After ``rst_n`` the ingress is unaligned and builds nothing until the next ``vox_in_first``.
-     - bench ``resets``
+     - bench ``resets`` and ``mbist`` (``rst_n`` mid-brick, then the next volume's first bricks)
    * - R7
      - ``rst_n`` clears done and the fail bits while the TAP still sees done, so Capture-DR takes changing bits.
      - medium
      - The TAP copies the result into its own register, cleared only by ``trst_n`` or a new start. See also S1.
-     - bench ``mbist`` (``rst_n`` after the run, same result read)
+     - bench ``mbist_fault`` (``rst_n`` after the run, same result read)
    * - R8
      - The macro timing view is typical only. The kit's flops are 1.44 to 1.61 times slower at SS, so a 10% derate leaves macro paths 75 to 110 ps optimistic.
      - medium
@@ -92,24 +92,24 @@ Second reading
      - The TAP's first synchronizer stage samples done, then ``rst_n`` clears done and the fail bits before the copy, so the TAP publishes a finished run with every macro passing.
      - high
      - The TAP samples done again three ``tck`` cycles after the copy. If it has fallen, the run is reported aborted, never passed.
-     - bench ``mbist`` (``rst_n`` inside the confirm window)
+     - bench ``mbist_fault`` (``rst_n`` swept over the confirm window)
    * - S2
      - A ray parallel to an axis has infinite entry and exit on that axis, so two such rays at different positions have equal state and choose the same children.
      - high
      - The descriptor carries a parallel flag per axis, with the ray's coordinate in that axis's fields. The child half on that axis is the coordinate bit of the level.
-     - bench ``lone_ray`` (two rays along +z at x = 8 and x = 200)
+     - bench ``throughput`` (rays along +z and -z at x = 8 and x = 200)
    * - S3
      - A swap waits for a building volume whose stream stops, so every later packet, and MBIST, waits for ever.
      - high
      - A waiting swap abandons the build after 65,536 cycles without a beat of that volume.
-     - bench ``swaps``
+     - bench ``mbist`` (swap on a stopped stream, then rays again)
    * - S4
      - A swap that arrives while a new volume has started but not yet claimed a slot finds nothing building and nothing complete, so it does nothing and the new volume is never rendered.
      - medium
      - With no complete volume held, a swap also waits for a pending volume to claim its slot and complete.
-     - bench ``swaps`` (swap in the first 4,096 beats, and after a cut-short volume)
+     - bench ``mbist`` (swap in the first 4,096 beats of a volume that is then cut short)
    * - S5
      - Scan shifting changes the ``test_mode`` synchronizer, and shifting the MBIST done flop makes the TAP copy fail bits again.
      - medium
      - The ``test_mode`` synchronizer stays off the chains. The TAP copies once per start, and never while ``test_mode`` is high.
-     - bench ``mbist`` (SCAN_MODE while a result is pending), scan chain check
+     - bench ``mbist_fault`` (SCAN_MODE while a result is pending), scan chain check
