@@ -20,17 +20,25 @@ SYNTH_KEY := $(call hash,$(RTL) flow/config.mk flow/synth.tcl) $(DONT_USE_CELLS)
 SYNTH_KEY := $(firstword $(shell echo '$(SYNTH_KEY)' | sha256sum))
 FLOORPLAN_KEY := $(firstword $(shell echo '$(SYNTH_KEY) $(call hash,flow/settings.tcl flow/setup.tcl flow/floorplan.tcl)' | sha256sum))
 PDN_KEY := $(firstword $(shell echo $(FLOORPLAN_KEY) $(call hash,flow/pdn.tcl) | sha256sum))
-PLACE_KEY := $(firstword $(shell echo '$(PDN_KEY) $(call hash,flow/place.tcl constraints/*.sdc) $(DONT_USE_CELLS)' | sha256sum))
+PLACE_KEY := $(firstword $(shell echo '$(PDN_KEY) $(call hash,flow/place.tcl flow/scan.tcl flow/scan_report.tcl constraints/*.sdc) $(DONT_USE_CELLS)' | sha256sum))
+CTS_KEY := $(firstword $(shell echo $(PLACE_KEY) $(call hash,flow/corners.tcl flow/cts.tcl) | sha256sum))
+ROUTE_KEY := $(firstword $(shell echo $(CTS_KEY) $(call hash,flow/route.tcl) | sha256sum))
+ECO_KEY := $(firstword $(shell echo $(ROUTE_KEY) $(call hash,flow/eco.tcl flow/lockup.tcl flow/scan_report.tcl) | sha256sum))
+FINAL_KEY := $(firstword $(shell echo $(ECO_KEY) $(call hash,flow/final.tcl flow/scan_report.tcl) | sha256sum))
 
 stamp = $(FLOW_BUILD)/keys/$(1)-$(2)
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan pdn place check_floorplan check_floorplan_cases
+.PHONY: synth floorplan pdn place cts route eco final check_floorplan check_floorplan_cases
 
 synth: $(call stamp,synth,$(SYNTH_KEY))
 floorplan: $(call stamp,floorplan,$(FLOORPLAN_KEY))
 pdn: $(call stamp,pdn,$(PDN_KEY))
 place: $(call stamp,place,$(PLACE_KEY))
+cts: $(call stamp,cts,$(CTS_KEY))
+route: $(call stamp,route,$(ROUTE_KEY))
+eco: $(call stamp,eco,$(ECO_KEY))
+final: $(call stamp,final,$(FINAL_KEY))
 
 # SYNTHESIS
 $(call stamp,synth,$(SYNTH_KEY)):
@@ -61,6 +69,69 @@ $(call stamp,place,$(PLACE_KEY)): $(call stamp,pdn,$(PDN_KEY))
 	! grep -E '\[WARNING STA-(036[0-9]|0471)\]' $(FLOW_BUILD)/logs/4_place.log
 	touch $@
 
+# CLOCK TREE, ROUTING AND ECO
+$(call stamp,cts,$(CTS_KEY)): $(call stamp,place,$(PLACE_KEY))
+	rm -f $(FLOW_BUILD)/keys/cts-*
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/4_cts.log
+	touch $@
+
+$(call stamp,route,$(ROUTE_KEY)): $(call stamp,cts,$(CTS_KEY))
+	rm -f $(FLOW_BUILD)/keys/route-*
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_route.log
+	touch $@
+
+$(call stamp,eco,$(ECO_KEY)): $(call stamp,route,$(ROUTE_KEY))
+	rm -f $(FLOW_BUILD)/keys/eco-*
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_eco.log
+	touch $@
+
+# FINAL DATABASE AND GDS
+# The fakeram and fakeregfile macros have no layout, so the stream leaves their cells empty.
+$(call stamp,final,$(FINAL_KEY)): $(call stamp,eco,$(ECO_KEY))
+	rm -f $(FLOW_BUILD)/keys/final-* $(FLOW_BUILD)/final/6_*.gds
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_final.log
+	$(ORFS_MAKE) WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs RESULTS_DIR=$(CURDIR)/$(FLOW_BUILD)/final \
+	  OBJECTS_DIR=$(CURDIR)/$(FLOW_BUILD)/objects LOG_DIR=$(CURDIR)/$(FLOW_BUILD)/logs \
+	  REPORTS_DIR=$(CURDIR)/$(FLOW_BUILD)/reports GDS_ALLOW_EMPTY='fake.*' do-gds
+	touch $@
+
+# HAND-OFF VIEWS
+# Each Liberty view is written in a session of its own, since with several corners loaded the fast view takes
+# the slow corner's clock-to-output.
+VIEW_CORNERS := slow typical fast
+MODES := func shift capture mbist
+.PHONY: gds lef lib netlist spef sdc views
+
+gds netlist spef: final
+lef: $(FLOW_BUILD)/final/rhea_ess.lef
+lib: $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/final/rhea_ess_$(corner).lib)
+sdc: $(foreach mode,$(MODES),$(FLOW_BUILD)/final/rhea_ess_$(mode).sdc)
+views: gds lef lib netlist spef sdc
+
+$(FLOW_BUILD)/final/rhea_ess.lef: $(call stamp,final,$(FINAL_KEY)) flow/abstract.tcl
+	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_abstract.log
+
+# Each mode is read in a session of its own, since one SDC's case analysis would stay in force for the next.
+$(FLOW_BUILD)/final/rhea_ess_%.sdc: $(call stamp,final,$(FINAL_KEY)) flow/mode_sdc.tcl constraints/%.sdc
+	VIEW_MODE=$* $(OPENROAD) flow/mode_sdc.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_sdc_$*.log
+
+$(FLOW_BUILD)/final/rhea_ess_%.lib: $(call stamp,final,$(FINAL_KEY)) flow/timing_view.tcl
+	VIEW_CORNER=$* $(OPENROAD) flow/timing_view.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_view_$*.log
+
+# SIGN-OFF
+# Every stage is built again from synthesis before the sign-off run, which empties its own folder.
+.PHONY: signoff clean_flow
+-include scripts/checks.mk
+
+clean_flow:
+	rm -rf $(FLOW_BUILD)/keys $(FLOW_BUILD)/synth $(FLOW_BUILD)/final $(FLOW_BUILD)/eco $(FLOW_BUILD)/objects \
+	  $(FLOW_BUILD)/[2-6]_*.odb
+
+signoff: clean_flow
+	$(MAKE) views
+	signoff run signoff/rhea_ess.toml --out $(FLOW_BUILD)/signoff
+	$(MAKE) checks
+
 # FLOORPLAN CHECK
 check_floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -70,3 +141,19 @@ check_floorplan_cases: place
 	! CHECK_SETTINGS=tests/cases/floorplan_wrong_settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
 	$(OPENROAD) tests/cases/floorplan_wrong_macro.tcl
 	! CHECK_PLACED=$(FLOW_BUILD)/tests/floorplan_wrong_macro.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# CONTINUOUS INTEGRATION
+# The README's test command: the bench on RTL, the flow through placement, the early sign-off on the placed
+# database and the floorplan check with its bad cases.
+CI_BUILD := build/ci
+CI_FUNCTION_CHECKS := lock,design,bench,mutants
+
+.PHONY: ci ci_function ci_early
+
+ci: ci_function place ci_early check_floorplan check_floorplan_cases
+
+ci_function:
+	signoff run signoff/rhea_ess.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_BUILD)/function
+
+ci_early: place
+	signoff run signoff/rhea_ess.toml --early $(FLOW_BUILD)/4_place.odb --out $(CI_BUILD)/early

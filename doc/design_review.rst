@@ -19,7 +19,7 @@ Plan review
      - Under a continuous stream the next volume's first beat arrives before the last one completes, so no slot is free and every second volume is skipped.
      - high
      - A slot is claimed at the volume's first L0 group write, 4,096 beats in, and a swap waits for a building volume, so the host sends it early.
-     - bench ``workload`` (two volumes back to back, swaps sent early, no skip record)
+     - bench ``workload`` (two volumes back to back, swaps sent early, no skip record; a third volume is then skipped on purpose, with reason 0)
    * - R2
      - MBIST started mid-volume meets an L0 group write inside the march, which either breaks the march or leaves March data in a volume that is later rendered.
      - high

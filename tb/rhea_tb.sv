@@ -255,7 +255,7 @@ module rhea_tb;
     record = slots.swap();
     swap_waiting = 1'b0;
     item.data        = record;
-    item.free_bits   = record[0] ? 64'd0 : 64'd2;   // the slot bit says nothing when no volume was made rendered
+    item.free_bits   = 64'd0;
     item.rays_before = swap_rays_before;
     fe_events.push_back(item);
   endfunction
@@ -793,6 +793,25 @@ module rhea_tb;
     data_out = result[0];
   endtask
 
+  // shifts part of a register from Shift-IR or Shift-DR, leaving for Exit1 on the last bit if asked
+  task automatic tap_shift_part(input logic [63:0] data_in, input int length, input logic leave,
+                                output logic [63:0] data_out);
+    logic bit_out;
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      tap_step(leave && i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
+  endtask
+
+  // from Exit1 through Pause to Exit2
+  task automatic tap_pause(int cycles);
+    logic unused;
+    for (int i = 0; i < cycles; i++)
+      tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+  endtask
+
   // MBIST
 
   logic [NUM_MACROS-1:0] expected_fail;
@@ -1047,6 +1066,7 @@ module rhea_tb;
   task automatic run_workload();
     int     volume_one;
     int     volume_two;
+    int     volume_three;
     longint build_cycles;
 
     watchdog_cycles = 4700000;
@@ -1076,7 +1096,6 @@ module rhea_tb;
     auto_rays = 1'b1;
     wait_beat(volume_two, VOLUME_BEATS - 12000);
     auto_rays = 1'b0;
-    send(swap_packet());
     while (packet_queue.size() != 0 || ray_in_valid || first_unfinished < ray_sequence)
       wait_cycles(4);
     measure_on = 1'b0;
@@ -1085,13 +1104,27 @@ module rhea_tb;
     figure("visits_per_kcycle", per_kcycle(measure_steps));
     figure("records_per_kcycle", per_kcycle(measure_records));
     note($sformatf("second phase: %0d cycles, %0d rays, %0d visits, %0d records",
-                   measure_last - measure_first + 1, swap_rays_before, measure_steps, measure_records));
+                   measure_last - measure_first + 1, ray_sequence, measure_steps, measure_records));
     if (stream_index != volume_two)
       fail("the second phase ended after the stream of the second volume");
 
-    // the second volume renders too
-    wait_beat(volume_two, VOLUME_BEATS);
+    // The swap for the second volume is sent early, but a ray ahead of it keeps its records
+    // back past the first claim of the third volume. No slot is free then, so the third
+    // volume is skipped.
+    volume_three = new_volume(33);
+    stream_volume(volume_three, BEATS_PER_GROUP + BEATS_PER_BRICK, 0, 0);
+    ready_percent = 0;
+    send_rays(1);
+    send(swap_packet());
+    wait_beat(volume_three, BEATS_PER_GROUP + BEATS_PER_BRICK);
+    wait_cycles(64);
+    if (!swap_waiting)
+      fail("the swap landed while an earlier ray was held");
+    ready_percent = 100;
     wait_quiet(5000, "swap to the second volume");
+    wait_builder(1000, "skip of the third volume");
+
+    // the second volume renders too
     send_rays(300);
     wait_quiet(100000, "rays on the second volume");
 
@@ -1373,6 +1406,18 @@ module rhea_tb;
     send(swap_packet());
     send_rays(2);
     wait_beat(volume_c, 8000);
+
+    // A run asked for behind that swap waits, and writing run = 0 withdraws it. The swap
+    // holds it off for far longer than this, so the model keeps its slots.
+    write_register(IR_MBIST_CTRL, 1'b1);
+    wait_cycles(2000);
+    read_status(status);
+    if (status !== {{NUM_MACROS{1'b0}}, 3'b100})
+      fail($sformatf("MBIST_STATUS %b while the run waits behind a swap", status));
+    write_register(IR_MBIST_CTRL, 1'b0);
+    read_status(status);
+    if (status !== '0)
+      fail($sformatf("MBIST_STATUS %b after run = 0 was written", status));
     wait_quiet(IDLE_LIMIT + 5000, "swap on a stopped stream");
     if (idle_abandon_cycle < 0)
       fail("the model never reached the idle limit");
@@ -1421,6 +1466,7 @@ module rhea_tb;
     int                     aborted;
     int                     completed;
     string                  outcomes;
+    realtime                drain_at;
 
     watchdog_cycles = 1500000;
     start_run(32'(seed) + 500);
@@ -1442,7 +1488,8 @@ module rhea_tb;
     if (status !== published)
       fail($sformatf("MBIST_STATUS %b after rst_n, was %b", status, published));
 
-    // rst_n before done crosses restarts the run
+    // rst_n before done crosses restarts the run, here with a fault in the L1/L2 pair
+    set_fault(5, 40);
     start_mbist();
     started = tap_exit1_cycle;
     wait_until_cycle(started + 1500);
@@ -1517,6 +1564,29 @@ module rhea_tb;
     read_control(IR_SCAN_MODE, 1'b0, value[0]);
     if (value[0] !== 1'b0)
       fail("test_mode still set after trst_n");
+
+    // trst_n in the last cycles of the run, after the 5,120 march operations. The run starts
+    // about four clk cycles after the run bit rises in the TAP, and trst_n falls half a cycle
+    // before the drain that follows the march.
+    fork
+      start_mbist();
+      begin
+        @(tap_exit1_dr);
+        @(posedge tck);
+        @(posedge tck);
+        @(posedge clk);
+        drain_at = $realtime + 5123.5 * period_ns;
+      end
+    join
+    while ($realtime + 2.0 * TCK_PERIOD <= drain_at)
+      @(negedge tck);
+    pulse_trst(drain_at - $realtime - TCK_PERIOD);
+    read_status(status);
+    if (status !== '0)
+      fail($sformatf("MBIST_STATUS %b after trst_n at the end of a run", status));
+    read_control(IR_MBIST_CTRL, 1'b0, value[0]);
+    if (value[0] !== 1'b0)
+      fail("run still set after trst_n at the end of a run");
 
     // every macro passes again without the fault
     clear_fault();
@@ -1699,6 +1769,8 @@ module rhea_tb;
     logic [3:0]             captured;
     logic [STATUS_BITS-1:0] status;
     logic                   unused;
+    logic [63:0]            first_part;
+    logic [63:0]            second_part;
 
     watchdog_cycles = 200000;
     start_run(32'(seed) + 800);
@@ -1736,6 +1808,62 @@ module rhea_tb;
         end
       endcase
     end
+
+    // an instruction shifted in two parts with pauses between them
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_shift_part(64'(IR_MBIST_STATUS[1:0]), 2, 1'b1, first_part);
+    tap_pause(3);
+    tap_step(1'b0, 1'b0, unused);
+    tap_shift_part(64'(IR_MBIST_STATUS[3:2]), 2, 1'b1, second_part);
+    tap_pause(1);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_ir = IR_MBIST_STATUS;
+    if ({second_part[1:0], first_part[1:0]} !== 4'b0001)
+      fail($sformatf("Capture-IR gave %b across Pause-IR", {second_part[1:0], first_part[1:0]}));
+    shift_dr(64'h3C, STATUS_BITS + 8, value);
+    if (value[STATUS_BITS-1:0] !== '0 || value[STATUS_BITS +: 8] !== 8'h3C)
+      fail($sformatf("MBIST_STATUS loaded across Pause-IR, scan gave %h", value));
+
+    // Capture-IR straight to Update-IR loads the captured 0001
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_ir = IR_IDCODE;
+
+    // IDCODE shifted in two parts with pauses, then left through Exit2-DR
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_shift_part(64'h96, 12, 1'b1, first_part);
+    tap_pause(4);
+    tap_step(1'b0, 1'b0, unused);
+    tap_shift_part(64'h0, 28, 1'b1, second_part);
+    tap_pause(1);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    value = {second_part[27:0], first_part[11:0]};
+    if (value[31:0] !== IDCODE_VALUE || value[39:32] !== 8'h96)
+      fail($sformatf("IDCODE across Pause-DR gave %h", value[39:0]));
+
+    // SCAN_MODE written through Pause-DR keeps the shifted bit
+    load_ir(IR_SCAN_MODE);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_shift_part(64'd1, 1, 1'b1, first_part);
+    tap_pause(2);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    read_control(IR_SCAN_MODE, 1'b0, value[0]);
+    if (value[0] !== 1'b1)
+      fail("SCAN_MODE written through Pause-DR does not read back 1");
 
     // SCAN_MODE and MBIST_CTRL read back what was written
     write_register(IR_SCAN_MODE, 1'b1);
