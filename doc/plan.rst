@@ -118,7 +118,7 @@ Budgets
 Lane count
 ----------
 
-``NUM_LANES`` may be 1 to 3 and is set to bring the cell count nearest 48,000. Three lanes would offer about 1.13 records a cycle to ``seg_out`` and stall on the output, so three is not taken unless the record format changes. The counts of the first synthesis and the decision are recorded in runs/.
+``NUM_LANES`` may be 1 to 3 and is set to bring the cell count nearest 48,000. The first full-size synthesis (flow run 4) gave 42,638 cells with two lanes, of which a lane is about 13,000. One lane would give about 29,600 and three about 55,600, so two lanes come nearest (5,400 short, against 7,600 over with three). Three lanes would also offer about 1.13 records a cycle to ``seg_out`` and stall on the output (review row R11). ``NUM_LANES`` stays at 2. The counts are recorded in runs/lane_count.rst.
 
 Verification
 ------------
