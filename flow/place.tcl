@@ -18,14 +18,15 @@ foreach {cell pin} [list TIELOx1_ASAP7_75t_$primary L TIEHIx1_ASAP7_75t_$primary
 
 # SCAN FLOPS
 # Every clk flop becomes the SDFH of the same drive and threshold. The TAP's tck flops hold the test setup and
-# stay plain, and the reset synchronizer's flops have an asynchronous set that no scan flop offers.
+# stay plain, as does the test_mode synchronizer, which must not change while patterns shift. The reset
+# synchronizer's flops have an asynchronous set that no scan flop offers.
 # SDFH has the same QN function as DFFHQN with SE low, so the swap keeps the logic. It has two more pins, so each flop
-# is built again under its own name. SI stays open until the chains are stitched.
+# is built again under its own name. SI stays open until the chains are stitched after global placement.
 set scan_enable [$block findNet scan_en]
 set swapped 0
 foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} continue
-  if {[string match u_tap.* [$inst getName]]} continue
+  if {[regexp {^(u_tap\.|u_test\.u_test_mode_sync\.)} [$inst getName]]} continue
   set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
   if {$twin eq "NULL"} {
     error "no scan twin for [[$inst getMaster] getName]"
@@ -54,6 +55,9 @@ buffer_ports
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan.tcl]
 write_db $build/4_1_global_place.odb
 
 # ELECTRICAL REPAIR
@@ -82,14 +86,14 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
 report_design_area > $reports/4_place_area.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.rpt
 
+# SCAN REPORT
+source [file join [file dirname [info script]] scan_report.tcl]
+write_scan_report $reports/scan_chains.tsv
+
 # UNCONSTRAINED ENDPOINTS
-# Scan inputs wait for the chains. Any other endpoint without a constraint stops the flow.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
-set endpoints [lrange [split [sta::redirect_string_end] "\n"] 1 end]
-set unstitched [llength [lsearch -all -regexp $endpoints {/SI$}]]
-set loose [lsearch -all -inline -not -regexp $endpoints {/SI$|^\s*$}]
-puts "Scan inputs awaiting the chains: $unstitched"
-if {[llength $loose]} {
-  error "[llength $loose] unconstrained endpoints: [lrange $loose 0 9]"
+set endpoints [lsearch -all -inline -not -regexp [lrange [split [sta::redirect_string_end] "\n"] 1 end] {^\s*$}]
+if {[llength $endpoints]} {
+  error "[llength $endpoints] unconstrained endpoints: [lrange $endpoints 0 9]"
 }

@@ -64,3 +64,82 @@ input_ns = [0.0, 0.47]
 output_ns = [0.0, 0.47]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# POWER
+# Activity comes from the second phase of the workload, in which both lanes traverse under a full voxel stream.
+# The supplies are fed from the chip's bumps, 50 um apart for each rail, with the VSS array offset by 25 um in x
+# and y from the VDD array. Each bump sits over an M9 strap and feeds it over a 16 um pad, given as points 2 um apart.
+[power]
+workload = "test=workload"
+from_ns = "phase2_start_ns"
+to_ns = "phase2_end_ns"
+sources.VDD = [
+  ["M9", 39.66, 9.0], ["M9", 39.66, 11.0], ["M9", 39.66, 13.0], ["M9", 39.66, 15.0], ["M9", 39.66, 17.0], ["M9", 39.66, 19.0], ["M9", 39.66, 21.0], ["M9", 39.66, 23.0], ["M9", 39.66, 25.0],
+  ["M9", 39.66, 59.0], ["M9", 39.66, 61.0], ["M9", 39.66, 63.0], ["M9", 39.66, 65.0], ["M9", 39.66, 67.0], ["M9", 39.66, 69.0], ["M9", 39.66, 71.0], ["M9", 39.66, 73.0], ["M9", 39.66, 75.0],
+  ["M9", 39.66, 109.0], ["M9", 39.66, 111.0], ["M9", 39.66, 113.0], ["M9", 39.66, 115.0], ["M9", 39.66, 117.0], ["M9", 39.66, 119.0], ["M9", 39.66, 121.0], ["M9", 39.66, 123.0], ["M9", 39.66, 125.0],
+  ["M9", 89.66, 9.0], ["M9", 89.66, 11.0], ["M9", 89.66, 13.0], ["M9", 89.66, 15.0], ["M9", 89.66, 17.0], ["M9", 89.66, 19.0], ["M9", 89.66, 21.0], ["M9", 89.66, 23.0], ["M9", 89.66, 25.0],
+  ["M9", 89.66, 59.0], ["M9", 89.66, 61.0], ["M9", 89.66, 63.0], ["M9", 89.66, 65.0], ["M9", 89.66, 67.0], ["M9", 89.66, 69.0], ["M9", 89.66, 71.0], ["M9", 89.66, 73.0], ["M9", 89.66, 75.0],
+  ["M9", 89.66, 109.0], ["M9", 89.66, 111.0], ["M9", 89.66, 113.0], ["M9", 89.66, 115.0], ["M9", 89.66, 117.0], ["M9", 89.66, 119.0], ["M9", 89.66, 121.0], ["M9", 89.66, 123.0], ["M9", 89.66, 125.0],
+  ["M9", 139.66, 9.0], ["M9", 139.66, 11.0], ["M9", 139.66, 13.0], ["M9", 139.66, 15.0], ["M9", 139.66, 17.0], ["M9", 139.66, 19.0], ["M9", 139.66, 21.0], ["M9", 139.66, 23.0], ["M9", 139.66, 25.0],
+  ["M9", 139.66, 59.0], ["M9", 139.66, 61.0], ["M9", 139.66, 63.0], ["M9", 139.66, 65.0], ["M9", 139.66, 67.0], ["M9", 139.66, 69.0], ["M9", 139.66, 71.0], ["M9", 139.66, 73.0], ["M9", 139.66, 75.0],
+  ["M9", 139.66, 109.0], ["M9", 139.66, 111.0], ["M9", 139.66, 113.0], ["M9", 139.66, 115.0], ["M9", 139.66, 117.0], ["M9", 139.66, 119.0], ["M9", 139.66, 121.0], ["M9", 139.66, 123.0], ["M9", 139.66, 125.0],
+  ["M9", 189.66, 9.0], ["M9", 189.66, 11.0], ["M9", 189.66, 13.0], ["M9", 189.66, 15.0], ["M9", 189.66, 17.0], ["M9", 189.66, 19.0], ["M9", 189.66, 21.0], ["M9", 189.66, 23.0], ["M9", 189.66, 25.0],
+  ["M9", 189.66, 59.0], ["M9", 189.66, 61.0], ["M9", 189.66, 63.0], ["M9", 189.66, 65.0], ["M9", 189.66, 67.0], ["M9", 189.66, 69.0], ["M9", 189.66, 71.0], ["M9", 189.66, 73.0], ["M9", 189.66, 75.0],
+  ["M9", 189.66, 109.0], ["M9", 189.66, 111.0], ["M9", 189.66, 113.0], ["M9", 189.66, 115.0], ["M9", 189.66, 117.0], ["M9", 189.66, 119.0], ["M9", 189.66, 121.0], ["M9", 189.66, 123.0], ["M9", 189.66, 125.0],
+]
+sources.VSS = [
+  ["M9", 14.66, 34.0], ["M9", 14.66, 36.0], ["M9", 14.66, 38.0], ["M9", 14.66, 40.0], ["M9", 14.66, 42.0], ["M9", 14.66, 44.0], ["M9", 14.66, 46.0], ["M9", 14.66, 48.0], ["M9", 14.66, 50.0],
+  ["M9", 14.66, 84.0], ["M9", 14.66, 86.0], ["M9", 14.66, 88.0], ["M9", 14.66, 90.0], ["M9", 14.66, 92.0], ["M9", 14.66, 94.0], ["M9", 14.66, 96.0], ["M9", 14.66, 98.0], ["M9", 14.66, 100.0],
+  ["M9", 64.66, 34.0], ["M9", 64.66, 36.0], ["M9", 64.66, 38.0], ["M9", 64.66, 40.0], ["M9", 64.66, 42.0], ["M9", 64.66, 44.0], ["M9", 64.66, 46.0], ["M9", 64.66, 48.0], ["M9", 64.66, 50.0],
+  ["M9", 64.66, 84.0], ["M9", 64.66, 86.0], ["M9", 64.66, 88.0], ["M9", 64.66, 90.0], ["M9", 64.66, 92.0], ["M9", 64.66, 94.0], ["M9", 64.66, 96.0], ["M9", 64.66, 98.0], ["M9", 64.66, 100.0],
+  ["M9", 114.66, 34.0], ["M9", 114.66, 36.0], ["M9", 114.66, 38.0], ["M9", 114.66, 40.0], ["M9", 114.66, 42.0], ["M9", 114.66, 44.0], ["M9", 114.66, 46.0], ["M9", 114.66, 48.0], ["M9", 114.66, 50.0],
+  ["M9", 114.66, 84.0], ["M9", 114.66, 86.0], ["M9", 114.66, 88.0], ["M9", 114.66, 90.0], ["M9", 114.66, 92.0], ["M9", 114.66, 94.0], ["M9", 114.66, 96.0], ["M9", 114.66, 98.0], ["M9", 114.66, 100.0],
+  ["M9", 164.66, 34.0], ["M9", 164.66, 36.0], ["M9", 164.66, 38.0], ["M9", 164.66, 40.0], ["M9", 164.66, 42.0], ["M9", 164.66, 44.0], ["M9", 164.66, 46.0], ["M9", 164.66, 48.0], ["M9", 164.66, 50.0],
+  ["M9", 164.66, 84.0], ["M9", 164.66, 86.0], ["M9", 164.66, 88.0], ["M9", 164.66, 90.0], ["M9", 164.66, 92.0], ["M9", 164.66, 94.0], ["M9", 164.66, 96.0], ["M9", 164.66, 98.0], ["M9", 164.66, 100.0],
+]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, and scan_out is tied low until then"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between scan cells of different clock gates or tree branches, transparent while the clock is low"
+
+# GOALS OF THE IMPLEMENTATION
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.080
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.test_mode_tck", "u_tap.mbist_run_tck", "u_mbist.mbist_done"]
+reason = "levels that change once per test setup or MBIST run, each passed into the other clock through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.mbist_fail"]
+to = ["u_tap.status_fail"]
+reason = "the fail bits hold still while MBIST done is high, and the TAP copies them when its synchronized done rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "rst_n asserts asynchronously and is released through reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "in test_mode the rst_n pin drives the reset of every scanned flop directly, as a tester input that stays still during capture unless a pattern tests the reset"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the 1149.1 TAP reset, asynchronous to tck by definition; tms is held high while it is released, so the controller stays in Test-Logic-Reset and no TAP register loads on the release"

@@ -1,0 +1,27 @@
+set build $::env(FLOW_BUILD)
+source [file join [file dirname [info script]] settings.tcl]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
+
+# CORNERS
+# Setup is repaired at SS and hold at FF in one session. The macros have one typical view, read at both.
+source $platform/liberty_suppressions.tcl
+define_corners slow fast
+foreach corner {slow fast} tag {SS FF} {
+  foreach vt $::env(ASAP7_USE_VT) {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*] {
+      if {[string match *_250407.* $lib]} continue
+      read_liberty -corner $corner $lib
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+
+proc read_constraints {} {
+  read_sdc constraints/rhea_ess.sdc
+  source $::platform/setRC.tcl
+  set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+  set_dont_use $::env(DONT_USE_CELLS)
+}

@@ -1,0 +1,166 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+read_db $build/4_place.odb
+read_constraints
+set block [ord::get_db_block]
+
+# CLOCK WIRES
+# The platform estimates clock wires at the average of all layers. The tree is routed on M5 and above, and M5 has
+# less than half that resistance, so the tree is sized with M5's.
+set_wire_rc -clock -layer M5
+
+# MACRO CLOCK PINS
+# The tree builder would put the macros on a tree of their own and clock them far ahead of the flops. Their clock
+# pins are taken off before the tree is built and hung on the register tree afterwards.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    dict lappend macro_pins $inst $iterm
+    $iterm disconnect
+  }
+}
+
+# TREES
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# MACROS ON THE REGISTER TREE
+# Each macro gets a buffer of its own, placed at the driver of the tree net that should clock it closest to 60 ps
+# ahead of the flops' mean at SS. That meets the macros' 50 ps hold without delay chains and gives the read path the
+# same time. Only nets that no clock gate stops are candidates, within 80 um of the macro's clock pin. The buffer
+# and its wire to the pin are taken as 45 ps and 0.1 ps per um, and the clock report gives the offsets reached.
+proc ungated {inst} {
+  while 1 {
+    set net [[$inst findITerm A] getNet]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk"} {
+        return 1
+      }
+    }
+    set inst ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set target [expr {[mean_clock_arrival clk slow] - 60.0}]
+set drivers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} || ![ungated $inst]} continue
+  set output [$inst findITerm Y]
+  set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin [$inst getName]/Y] vertices] 0] rise 1]
+  if {![dict exists $arrival clk slow]} continue
+  lassign [$output getAvgXY] ok x y
+  lappend drivers [list [$output getNet] $x $y [sta::time_sta_ui [dict get $arrival clk slow]]]
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set index 0
+dict for {inst iterms} $macro_pins {
+  lassign [[lindex $iterms 0] getAvgXY] ok pin_x pin_y
+  set best ""
+  foreach driver $drivers {
+    lassign $driver net x y arrival
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$distance > 80.0} continue
+    set error [expr {abs($arrival + 45.0 + 0.1 * $distance - $target)}]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $net $x $y]
+    }
+  }
+  if {$best eq ""} {
+    error "no ungated tree net within 80 um of [$inst getName]"
+  }
+  lassign $best error net x y
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set macro_net [odb::dbNet_create $block macro_clock_$index]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm Y] connect $macro_net
+  foreach iterm $iterms {
+    $iterm connect $macro_net
+  }
+  incr index
+}
+estimate_parasitics -placement
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean arrival at the registers, so the SDC is read again with the tree in place.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_report {path} {
+  set out [open $path w]
+  foreach corner {slow fast} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set times {}
+    dict for {pin corners} $pins {
+      lappend times [dict get $corners $corner]
+    }
+    set mean [dict get $means $corner]
+    set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    puts $out [format "%s clk registers %d mean latency %.1f ps skew %.1f ps" $corner [llength $times] \
+      [sta::time_sta_ui $mean] [sta::time_sta_ui $skew]]
+    dict for {inst iterms} $::macro_pins {
+      foreach iterm $iterms {
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise 1]
+        puts $out [format "%s %s %.1f ps from the register mean" $corner $name \
+          [sta::time_sta_ui [expr {[dict get $arrival clk $corner] - $mean}]]]
+      }
+    }
+  }
+  close $out
+}
+
+# TIMING REPAIR
+# Setup at SS and hold at FF. One session can't give the macros a derate for each corner, so hold is repaired
+# with the FF sign-off's early derate of 0.72 on both. Early macro arcs take part in no setup check.
+# The kit's delay cells (HB*) are freed for hold, which takes a fraction of the buffers that BUFx2 would.
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+set_timing_derate -early 0.72 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+repair_timing -hold -hold_margin 10 -verbose
+set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+detailed_placement
+check_placement -verbose
+global_connect
+write_db $build/4_cts.odb
+
+# REPORTS
+set reports $build/reports
+estimate_parasitics -placement
+clock_report $reports/4_cts_clock.rpt
+report_worst_slack -max > $reports/4_cts_slack.rpt
+report_tns >> $reports/4_cts_slack.rpt
+report_worst_slack -min >> $reports/4_cts_slack.rpt
+report_design_area >> $reports/4_cts_slack.rpt
+set hold_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+puts [format "Hold buffers %.1f um2, %.2f%% of %.1f um2 of cells" $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]

@@ -1,0 +1,118 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $build/eco
+
+# EXTRACTED PARASITICS
+# The kit has one set of extraction rules, so both corners read the same SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco/5_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco/5_route.spef
+}
+
+# Both corners take the FF sign-off's early macro derate, which only hold checks see.
+set_timing_derate -early 0.72 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
+
+proc slack_line {label} {
+  return [format "%s: setup %.1f ps (TNS %.1f), hold %.1f ps" $label [worst_slack -max] [total_negative_slack -max] \
+    [worst_slack -min]]
+}
+set before [slack_line "Before ECO"]
+puts $before
+
+# REPAIR
+# Hold is repaired with the delay cells freed, as after the tree.
+# Only new and resized cells may move, so every other cell is locked while the new ones are legalized.
+remove_fillers
+global_route -start_incremental
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+
+# LOCKUP LATCHES
+source [file join [file dirname [info script]] scan_report.tcl]
+source [file join [file dirname [info script]] lockup.tcl]
+
+repair_design
+repair_timing -setup -repair_tns 100
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# CHANGED NETS
+set changed {}
+foreach net $touched {
+  dict set changed [$net getName] $net
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach name [dict keys $placed] {
+  if {[$block findInst $name] eq "NULL"} {
+    puts "Removed by the ECO: $name"
+  }
+}
+puts "Nets to reroute: [dict size $changed]"
+
+# INCREMENTAL ROUTE
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+if {[dict size $changed]} {
+  set_thread_count $::env(NUM_CORES)
+  detailed_route -output_drc $reports/6_eco_drc.rpt -output_maze $build/logs/6_eco_maze.log -verbose 1
+}
+# Rows carry the implant of their threshold, so every threshold needs its own fillers.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+write_db $build/6_eco.odb
+
+# AFTER THE ECO
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco/6_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco/6_eco.spef
+}
+set after [slack_line "After ECO"]
+puts $after
+set out [open $reports/6_eco.rpt w]
+puts $out $before
+puts $out $after
+puts $out "Nets rerouted: [dict size $changed]"
+close $out

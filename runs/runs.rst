@@ -1,0 +1,25 @@
+Runs
+====
+
+Every run of the flow past synthesis, with the stage that it reached. Setup and hold are the worst slack over the
+modes that the flow's SDC times together, setup at SS and hold at FF unless noted. Area is the design area that
+report_design_area gives at the last stage reached (cells, taps and the 8,146 um2 of macros, no fill).
+
+===== ========== ============== ========= ======== ========= ========== ====== ============
+Run   Date       Stage reached  WNS       TNS      Hold      Overflow   DRC    Area
+===== ========== ============== ========= ======== ========= ========== ====== ============
+4     2026-12-25 placement      +158 ps   0        +16 ps    not routed        14,236 um2
+                                                   (SS)
+5     2026-12-25 clock tree     +13.9 ps  0        +20 ps    not routed        14,538 um2
+                                                   (repair)                    (placed)
+6     2026-12-25 detailed route +1.8 ps   0        +10 ps    0          1      15,104 um2
+                                (global            (repair)                    (tree)
+                                route)
+===== ========== ============== ========= ======== ========= ========== ====== ============
+
+Records:
+
+- Run 4 is the first full-size placement, before the chains were stitched. Its setup slack is +158 ps with all
+  modes in one SDC and +152 ps in func alone.
+- Run 5 (run5.rst) stitched the scan chains and built the first clock tree.
+- Run 6 (run6.rst) routed the design for the first time and stopped in fill.
