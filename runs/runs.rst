@@ -19,7 +19,7 @@ Run   Date       Stage reached  WNS       TNS      Hold      Overflow   DRC    A
 
 Records:
 
-- Run 4 is the first full-size placement, before the chains were stitched. Its setup slack is +158 ps with all
+- Run 4 (run4.rst) is the first full-size placement, before the chains were stitched. Its setup slack is +158 ps with all
   modes in one SDC and +152 ps in func alone.
 - Run 5 (run5.rst) stitched the scan chains and built the first clock tree.
 - Run 6 (run6.rst) routed the design for the first time and stopped in fill.
