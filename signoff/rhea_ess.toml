@@ -65,6 +65,16 @@ output_ns = [0.0, 0.47]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Scan ports reach the stitched chains in every mode. Outside shift they keep the shift budget's share,
+# 40% of the period, which is 4 ns of the 10 ns shift clock.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.4704]
+output_ns = [0.0, 0.4704]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # POWER
 # Activity comes from the second phase of the workload, in which both lanes traverse under a full voxel stream.
 # The supplies are fed from the chip's bumps, 50 um apart for each rail, with the VSS array offset by 25 um in x
