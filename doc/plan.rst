@@ -95,7 +95,7 @@ Test
 Floorplan
 ---------
 
-The first estimate was 6,500 um2 of standard cells (8,000 flops at 0.36 um2 and 40,000 other cells at 0.09 um2) and 8,000 um2 of macros. At 54% that is a core of about 201 x 134 um. The outline is derived again from the first synthesis (runs/) and fixed at RTL freeze.
+The first estimate was 6,500 um2 of standard cells (8,000 flops at 0.36 um2 and 40,000 other cells at 0.09 um2) and 8,000 um2 of macros. At 54% that is a core of about 201 x 134 um. The first full-size synthesis gave 5,382 um2 of cells and 8,146 um2 of macros, and the floorplan at 54% is a core of 195.7 x 129.6 um (flow run 4). The outline is derived again from the frozen netlist and fixed at RTL freeze.
 
 - The L0 banks and the L1/L2 pair (stacked) stand in one row flush with the north edge, 84 um tall. Their pins face shared channels about 12 um wide: the pair and B0, B1 and B2, and B3 alone toward the east column. Macro backs abut. The channels hold the bank registers, MBIST compare and hold buffers.
 - The west column beside the macro row holds ``vox_ingress``, ``minmax_reducer``, ``pyramid_builder`` and ``ray_frontend``, and the east column ``seg_merge`` and the voxel output registers.
