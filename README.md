@@ -39,7 +39,7 @@ Figures from the flow rest on the macros' typical-only timing views, derated as 
 
 Tools the project needs: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout and the ASAP7 platform of the flow.
 
-- `make ci` is the test command. It runs `signoff run signoff/rhea_ess.toml --only lock,design,bench`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check with its bad cases. `.ci/run` calls it.
+- `make ci` is the test command. It runs `signoff run signoff/rhea_ess.toml --only lock,design,bench`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check with its bad cases. `.ci/run` calls it. On a clean checkout of fbf0919 it passed in 24 minutes.
 - `make synth`, `make floorplan`, `make pdn`, `make place` build each stage under `build/flow/`. A stage is rebuilt when the content of its inputs changes.
 - `make signoff` rebuilds every stage from a clean checkout to GDS and runs `signoff run signoff/rhea_ess.toml` and the project's own checks (`make checks`).
 
