@@ -23,8 +23,11 @@ foreach inst [$block getInsts] {
 }
 
 # TREES
+# The tree builder puts the clock gates on its macro tree and by default groups them four to a leaf within 168 um,
+# so gates whose branches differ share one arrival. A 10 um limit lets it balance each gate's branch on its own.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -macro_clustering_max_diameter 10 -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
