@@ -26,7 +26,7 @@ The block is one flat ASAP7 level, `rhea_ess`, at 850 MHz (1.176 ns) at SS, 0.63
 | Mutants | 85% of 30, 70% of 20 in control | 80% (pending) and 95% | sign-off `mutants`, e96b34e |
 | MBIST on the netlist | under 40,000 cycles | 5,680 from Update-DR to done read back | own check `mbist_netlist`, synthesized netlist of b7b4c82 |
 | Scan chains | 16 within one flop, links at most 40 um | 430 to 431 flops, longest link 74.7 um (pending) | flow run 6 |
-| Clock skew over flops | 80 ps | 130.5 ps at SS (pending) | flow run 6, tree stage |
+| Clock skew over flops | 80 ps | 130.5 ps at SS (pending); 88.1 ps with the present clock stage, tree alone | flow run 6, tree stage; runs/skew_study.rst |
 | Hold buffers | under 8% of cell area | 4.64% after the tree | flow run 6, tree stage |
 | SLVT share | at most 25% of cells | 16.9% after the tree | flow run 6, tree stage |
 | Routing | no DRC marker | 1 marker, overflow 0 | flow run 6, detailed route |
@@ -57,6 +57,6 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 Each stands in signoff/pending with its figure.
 
 - Mutants: 24 of 30 caught in the general draw, below the bar of 26. Every survivor was traced and changes nothing at the ports.
-- Clock skew: 130.5 ps at SS on run 6's tree, against 80 ps.
+- Clock skew: 130.5 ps at SS on run 6's tree, against 80 ps. The clock stage now clusters the clock gates within 10 um, which gave 88.1 ps on the placed database.
 - Scan links: four links between cells over 40 um, the longest 74.7 um.
 - The full pass (routing to GDS, the ECO, the hand-off views and the complete sign-off run in every mode at SS and FF) has not finished. Run 6 lost its routed database in the fill step, which the route stage now survives.
