@@ -5,13 +5,13 @@ Run 4 took the complete RTL with ``NUM_LANES`` = 2 through synthesis, floorplan,
 
 Timing at SS in func, with scan flops, clock gates, 5% OCV, 35 ps uncertainty and the 1.5 late macro derate:
 
-==================================================================================== =========
-Path                                                                                 Slack
-==================================================================================== =========
+====================================================================================== =========
+Path                                                                                   Slack
+====================================================================================== =========
 worst overall: ``u_frontend.pkt_data[1]`` to ``u_frontend.pkt_data[48]``               +152 ps
-worst S4: B3 ``rd_out[73]`` through the crossbar to ``gen_lane[1]`` ``s5_occupied[4]``  +165 ps
+worst S4: B3 ``rd_out[73]`` through the crossbar to ``gen_lane[1]`` ``s5_occupied[4]`` +165 ps
 worst port path: ``rst_n`` to ``seg_out_valid`` (one-period bound)                     +306 ps
-==================================================================================== =========
+====================================================================================== =========
 
 The S4 path from the report::
 

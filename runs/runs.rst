@@ -15,6 +15,8 @@ Run   Date       Stage reached  WNS       TNS      Hold      Overflow   DRC    A
 6     2026-12-25 detailed route +1.8 ps   0        +10 ps    0          1      15,104 um2
                                 (global            (repair)                    (tree)
                                 route)
+7     2026-12-25 detailed route                                          1
+                 (not finished)
 ===== ========== ============== ========= ======== ========= ========== ====== ============
 
 Records:
@@ -23,3 +25,7 @@ Records:
   modes in one SDC and +152 ps in func alone.
 - Run 5 (run5.rst) stitched the scan chains and built the first clock tree.
 - Run 6 (run6.rst) routed the design for the first time and stopped in fill.
+- Run 7 repeated routing from run 6's tree with the fill fix. Detailed routing was again at one marker after 38
+  passes when the session ended, so it has no figures beyond that and reached neither the ECO nor the GDS.
+- skew_study.rst traces the skew of run 6's tree and the long scan links, and gives the clock-stage change made
+  after run 7 started.

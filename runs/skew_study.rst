@@ -34,7 +34,7 @@ The tree builder alone on the placed database, macro clock pins disconnected as 
 Setting                                                         SS skew, all/flops FF skew, all/flops
 =============================================================== ================== ==================
 flow's own                                                      130.0 / 115.0 ps   91.6 / 78.0 ps
-``-macro_clustering_size 1``                                    crashed (signal 11)
+``-macro_clustering_size 1``                                    crashed            crashed (signal 11)
 ``-macro_clustering_size 2 -macro_clustering_max_diameter 20``  96.4 / 75.1 ps     76.5 / 63.5 ps
 ``-macro_clustering_max_diameter 10``                           88.1 / 68.7 ps     73.0 / 60.0 ps
 =============================================================== ================== ==================
