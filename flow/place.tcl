@@ -57,6 +57,9 @@ buffer_ports
 global_placement -timing_driven -routability_driven -density $place_density
 
 # SCAN CHAINS
+# Global placement leaves some cells over the macros, which legalization moves by up to the width of a macro. The
+# chains are stitched on legal locations, so that their links stay as short as the stitch planned them.
+detailed_placement
 source [file join [file dirname [info script]] scan.tcl]
 write_db $build/4_1_global_place.odb
 

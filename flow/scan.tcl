@@ -77,12 +77,98 @@ if {[llength $stripes] != $chains || [llength $stripe] || [llength $held]} {
   error "scan cells do not split into $chains stripes"
 }
 
+# Rows of cells are read in bands of two rows (4.32 um).
+set band [expr {round(4.32 * $dbu)}]
+
+# TRADES BETWEEN STRIPES
+# A cut between stripes can leave a stripe a few cells at the top of a channel between macros, which the band order
+# reaches only by a jump of 40 um or more from the south band. Such cells go to the neighbour that holds most of the
+# channel, and it gives back as many of its south-band cells nearest the border, so the chains keep their counts.
+set south [$core yMax]
+set columns {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] - [$core yMin] < 10 * $dbu} continue
+  set south [expr {min($south, [$box yMin])}]
+  lappend columns [list [$box xMin] [$box xMax]]
+}
+set columns [lsort -integer -index 0 $columns]
+
+proc trade {from to moved} {
+  set candidates {}
+  foreach cell [lindex $::stripes $to] {
+    if {[lindex $cell 2] < $::south && ![dict exists $::followers [[lindex $cell 0] getName]]} {
+      lappend candidates $cell
+    }
+  }
+  set back [lrange [lsort -integer -index 1 [expr {$to < $from ? "-decreasing" : "-increasing"}] $candidates] \
+    0 [llength $moved]-1]
+  lset ::stripes $from [concat [lmap cell [lindex $::stripes $from] {expr {$cell in $moved ? [continue] : $cell}}] $back]
+  lset ::stripes $to [concat [lmap cell [lindex $::stripes $to] {expr {$cell in $back ? [continue] : $cell}}] $moved]
+}
+
+foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+  set west [lindex $left 1]
+  set east [lindex $right 0]
+  if {$east <= $west} continue
+  set members {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    foreach cell [lindex $stripes $chain] {
+      lassign $cell inst x y
+      if {$x >= $west && $x < $east && $y >= $south} {
+        dict lappend members $chain $cell
+      }
+    }
+  }
+  if {[dict size $members] < 2} continue
+  set owner [lindex [lsort -integer -decreasing -stride 2 -index 1 [dict map {chain cells} $members {llength $cells}]] 0]
+  dict for {chain cells} $members {
+    if {abs($chain - $owner) != 1 || 4 * [llength $cells] > [llength [dict get $members $owner]]} continue
+    if {[llength [lmap cell $cells {expr {[dict exists $followers [[lindex $cell 0] getName]] ? $cell : [continue]}}]]} continue
+    trade $chain $owner $cells
+  }
+}
+
+# A stripe over a macro on the south edge has no cell within reach of its pins. It takes the two cells of a
+# neighbour that lie a band below its cells, within reach of its scan_in pin and nearest it, and gives back two of
+# its own. The band order then starts and ends the chain on them. The reach is 36 um, which leaves room for the
+# moves of repair and legalization after the stitch.
+set reach_limit [expr {36 * $dbu}]
+
+proc reach {cell pin_x} {
+  expr {abs([lindex $cell 1] - $pin_x) + [lindex $cell 2] - [$::core yMin]}
+}
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set pin_x [[[$block findBTerm "scan_in\[$chain\]"] getBBox] xMin]
+  set anchor [lindex [lsort -integer -index 0 [lmap cell [lindex $stripes $chain] {list [reach $cell $pin_x] $cell}]] 0]
+  if {[lindex $anchor 0] <= $reach_limit} continue
+  lassign [lindex $anchor 1] inst anchor_x anchor_y
+  set low [tcl::mathfunc::min {*}[lmap cell [lindex $stripes $chain] {lindex $cell 2}]]
+  set nearest {}
+  foreach neighbour [list [expr {$chain - 1}] [expr {$chain + 1}]] {
+    if {$neighbour < 0 || $neighbour >= $chains} continue
+    foreach cell [lindex $stripes $neighbour] {
+      lassign $cell inst x y
+      if {$y >= $low - $band || [reach $cell $pin_x] > $reach_limit || [dict exists $followers [$inst getName]]} continue
+      lappend nearest [list [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}] $neighbour $cell]
+    }
+  }
+  if {![llength $nearest]} {
+    puts "Scan chain $chain: no neighbour cell within reach of its scan_in pin"
+    continue
+  }
+  set nearest [lsort -integer -index 0 $nearest]
+  set neighbour [lindex $nearest 0 1]
+  set ends [lrange [lmap item $nearest {expr {[lindex $item 1] == $neighbour ? [lindex $item 2] : [continue]}}] 0 1]
+  trade $neighbour $chain $ends
+}
+
 # ORDER IN A STRIPE
 # A chain starts and ends at its pins on the south edge. It climbs band by band on every other cell of each band
 # and comes back down on the cells between. Within a band each leg takes the clock group that it arrived on first,
 # which saves lockup latches.
-set band [expr {round(4.32 * $dbu)}]
-
 proc order_leg {members group} {
   set ranks [dict create $group 0]
   foreach cell $members {
@@ -97,6 +183,18 @@ proc order_leg {members group} {
     incr index
   }
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] {lindex $item 2}]
+}
+
+# Each leg enters a band at the end nearer the cell before it, so a band without cells below costs one jump only.
+proc nearer_end_first {members previous} {
+  if {$previous eq "" || [llength $members] < 2} {
+    return $members
+  }
+  set x [lindex $previous 1]
+  if {abs([lindex $members end 1] - $x) < abs([lindex $members 0 1] - $x)} {
+    return [lreverse $members]
+  }
+  return $members
 }
 
 proc order_stripe {stripe band} {
@@ -121,15 +219,16 @@ proc order_stripe {stripe band} {
         lappend falling $cell
       }
     }
-    if {[llength $up] % 2} {
-      set climbing [lreverse $climbing]
-    }
-    lappend up {*}[order_leg $climbing [lindex $up end 3]]
+    lappend up {*}[order_leg [nearer_end_first $climbing [lindex $up end]] [lindex $up end 3]]
     lappend down $falling
   }
   set back {}
+  set previous [lindex $up end]
   foreach falling [lreverse $down] {
-    lappend back {*}[order_leg [lreverse $falling] [lindex $back end 3]]
+    lappend back {*}[order_leg [nearer_end_first $falling $previous] [lindex $previous 3]]
+    if {[llength $back]} {
+      set previous [lindex $back end]
+    }
   }
   set order {}
   foreach cell [concat $up $back] {
