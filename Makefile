@@ -143,17 +143,22 @@ check_floorplan_cases: place
 	! CHECK_PLACED=$(FLOW_BUILD)/tests/floorplan_wrong_macro.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # CONTINUOUS INTEGRATION
-# The README's test command: the bench on RTL, the flow through placement, the early sign-off on the placed
-# database and the floorplan check with its bad cases.
+# The README's test command: the bench, mutants and coverage on RTL, the flow through placement, the early sign-off
+# on the placed database and the floorplan check with its bad cases and the chain check.
 CI_BUILD := build/ci
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci_function ci_early
+.PHONY: ci ci_function ci_early ci_scan_chains
 
-ci: ci_function place ci_early check_floorplan check_floorplan_cases
+ci: ci_function place ci_early check_floorplan check_floorplan_cases ci_scan_chains
 
 ci_function:
 	signoff run signoff/rhea_ess.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_BUILD)/function
 
 ci_early: place
 	signoff run signoff/rhea_ess.toml --early $(FLOW_BUILD)/4_place.odb --out $(CI_BUILD)/early
+
+# Chain balance, lockup latches and link lengths on the placed database.
+ci_scan_chains: place
+	$(MAKE) --no-print-directory scan_chains CHECK_ODB=$(FLOW_BUILD)/4_place.odb \
+	  CHECK_SCAN_REPORT=$(FLOW_BUILD)/reports/scan_chains.tsv CHECK_OUT=$(CI_BUILD)/checks
