@@ -29,6 +29,10 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -macro_clustering_max_diameter 10 -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# The builder moves clock gates into their clusters, some of them over macros. Legalized only after timing repair,
+# they moved up to 13 um after the tree had been balanced, so they are legalized first.
+detailed_placement
 estimate_parasitics -placement
 
 # MACROS ON THE REGISTER TREE
@@ -130,6 +134,85 @@ proc clock_report {path} {
     }
   }
   close $out
+}
+
+# SKEW TRIM
+# The builder balances each gate's branch and the register tree coarsely, and lockup latches count on the falling
+# edge, which comes up to 15 ps after the rising one at the far leaves. A leaf whose sinks come more than 40 ps after
+# the registers' mean at SS takes its buffer's input one level further up the tree, or, where that level is a clock
+# gate's output, which a second load would slow down, the gate is upsized. Then, in up to two rounds, every leaf that
+# starts more than 75 ps before the latest sink gets one more buffer ahead of its sinks.
+proc leaf_arrivals {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set leaves {}
+  dict for {pin corners} $pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend leaves [$net getName] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  return [list $leaves [sta::time_sta_ui [dict get $means slow]]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+lassign [leaf_arrivals] leaves mean
+dict for {name times} $leaves {
+  set latest [tcl::mathfunc::max {*}$times]
+  if {$latest <= $mean + 40.0} continue
+  set leaf_buffer [[driver_of [$block findNet $name]] getInst]
+  set parent [driver_of [[$leaf_buffer findITerm A] getNet]]
+  if {$parent eq "" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+    puts [format "Skew trim: %s at %.1f ps has no buffer above it" $name $latest]
+    continue
+  }
+  set above [driver_of [[[$parent getInst] findITerm A] getNet]]
+  if {$above ne "" && [string match ICGx1_* [[[$above getInst] getMaster] getName]]} {
+    [$above getInst] swapMaster $gate_master
+    puts [format "Skew trim: %s at %.1f ps, %s upsized" $name $latest [[$above getInst] getName]]
+  } elseif {$above ne "" && [string match BUF* [[[$above getInst] getMaster] getName]]} {
+    [$leaf_buffer findITerm A] connect [[[$parent getInst] findITerm A] getNet]
+    puts [format "Skew trim: %s at %.1f ps, input moved above %s" $name $latest [[$parent getInst] getName]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+set trim_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set trimmed 0
+for {set round 0} {$round < 2} {incr round} {
+  lassign [leaf_arrivals] leaves mean
+  set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
+  dict for {name times} $leaves {
+    set earliest [tcl::mathfunc::min {*}$times]
+    if {$earliest >= $latest - 75.0} continue
+    set net [$block findNet $name]
+    set driver [driver_of $net]
+    lassign [$driver getAvgXY] ok x y
+    set buffer [odb::dbInst_create $block $trim_master skew_trim_buffer_$trimmed]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set sink_net [odb::dbNet_create $block skew_trim_$trimmed]
+    $sink_net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        $iterm connect $sink_net
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $sink_net
+    puts [format "Skew trim: %s at %.1f ps, %.1f ps before the latest, buffer added" $name $earliest \
+      [expr {$latest - $earliest}]]
+    incr trimmed
+  }
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 # TIMING REPAIR
