@@ -118,6 +118,15 @@ $(FLOW_BUILD)/final/rhea_ess_%.sdc: $(call stamp,final,$(FINAL_KEY)) flow/mode_s
 $(FLOW_BUILD)/final/rhea_ess_%.lib: $(call stamp,final,$(FINAL_KEY)) flow/timing_view.tcl
 	VIEW_CORNER=$* $(OPENROAD) flow/timing_view.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_view_$*.log
 
+# LAYOUT PICTURE
+# runs/layout.png is made from the final database by this target.
+.PHONY: picture
+picture: $(call stamp,final,$(FINAL_KEY))
+	PICTURE_DB=$(FLOW_BUILD)/final/6_final.odb PICTURE_SHAPES=$(FLOW_BUILD)/final/layout_shapes.txt \
+	  $(OPENROAD) scripts/layout_picture.tcl
+	PICTURE_SHAPES=$(FLOW_BUILD)/final/layout_shapes.txt PICTURE_PNG=runs/layout.png \
+	  QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py
+
 # SIGN-OFF
 # Every stage is built again from synthesis before the sign-off run, which empties its own folder.
 .PHONY: signoff clean_flow
@@ -129,7 +138,7 @@ clean_flow:
 
 signoff: clean_flow
 	$(MAKE) views
-	signoff run signoff/rhea_ess.toml --out $(FLOW_BUILD)/signoff
+	signoff run signoff/rhea_ess.toml -D build=$(FLOW_BUILD) --out $(FLOW_BUILD)/signoff
 	$(MAKE) checks
 
 # FLOORPLAN CHECK
@@ -156,7 +165,7 @@ ci_function:
 	signoff run signoff/rhea_ess.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_BUILD)/function
 
 ci_early: place
-	signoff run signoff/rhea_ess.toml --early $(FLOW_BUILD)/4_place.odb --out $(CI_BUILD)/early
+	signoff run signoff/rhea_ess.toml -D build=$(FLOW_BUILD) --early $(FLOW_BUILD)/4_place.odb --out $(CI_BUILD)/early
 
 # Chain balance, lockup latches and link lengths on the placed database.
 ci_scan_chains: place

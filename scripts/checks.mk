@@ -8,9 +8,7 @@ CHECK_OUT ?= $(CHECKS_BUILD)
 CHECK_CASES := $(CHECKS_BUILD)/cases
 CHECK_TIMEOUT := timeout 30m
 
-ifndef CHECK_ODB
-CHECK_ODB := $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/rhea_ess.toml", "rb"))["files"]["odb"])')
-endif
+CHECK_ODB ?= $(FLOW_BUILD)/final/6_final.odb
 CHECK_NETLIST ?= $(dir $(CHECK_ODB))6_final.v
 CHECK_SCAN_REPORT ?= $(dir $(CHECK_ODB))scan_chains.tsv
 CHECK_SPEF ?= $(wildcard $(dir $(CHECK_ODB))6_final.spef)

@@ -2,10 +2,14 @@ include = "signoff/rhea_ess.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder, which make passes as -D build=FOLDER.
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/1_synth.v"
-odb = "build/flow/final/6_final.odb"
-gds = "build/flow/final/6_final.gds"
+synth = "$build/synth/1_synth.v"
+odb = "$build/final/6_final.odb"
+gds = "$build/final/6_final.gds"
 
 # MACROS
 [[macro]]
