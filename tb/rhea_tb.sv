@@ -887,6 +887,41 @@ module rhea_tb;
       fail($sformatf("%s: run still set after the result was published", what));
   endtask
 
+  // MACRO ACCESSES
+
+  function automatic int macro_model(int macro);
+    int index;
+    index = macro_fault_pkg::find_macro(macro_path(macro));
+    if (index < 0)
+      fail($sformatf("no model counts the accesses of macro %0d (%s)", macro, macro_path(macro)));
+    return index;
+  endfunction
+
+  function automatic void expect_no_access(string what);
+    int index;
+    for (int macro = 0; macro < NUM_MACROS; macro++) begin
+      index = macro_model(macro);
+      if (index >= 0 && (macro_fault_pkg::macro_reads[index] != 0 || macro_fault_pkg::macro_writes[index] != 0))
+        fail($sformatf("%s: macro %0d read %0d and written %0d times while the block was idle", what, macro,
+                       macro_fault_pkg::macro_reads[index], macro_fault_pkg::macro_writes[index]));
+    end
+  endfunction
+
+  // March C- reads and writes each word five times in each of the two backgrounds, and a run
+  // must enable the macros for those operations alone.
+  function automatic void expect_march_accesses(string what);
+    int index;
+    int operations;
+    for (int macro = 0; macro < NUM_MACROS; macro++) begin
+      index = macro_model(macro);
+      operations = macro < 6 ? 2 * 5 * 256 : 2 * 5 * 128;  // context stores have 128 words
+      if (index >= 0 && (macro_fault_pkg::macro_reads[index] != operations
+                         || macro_fault_pkg::macro_writes[index] != operations))
+        fail($sformatf("%s: macro %0d read %0d and written %0d times, expected %0d of each", what, macro,
+                       macro_fault_pkg::macro_reads[index], macro_fault_pkg::macro_writes[index], operations));
+    end
+  endfunction
+
   // SEQUENCE TASKS
 
   task automatic wait_cycles(longint count);
@@ -1054,6 +1089,12 @@ module rhea_tb;
     wait_cycles(64);
     if (plan_volume.size() != 0 || stream_index >= 0)
       fail("stream still running at the end");
+
+    // every macro idle once the work is done
+    macro_fault_pkg::clear_accesses();
+    wait_cycles(32);
+    expect_no_access("end of run");
+
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1650,7 +1691,11 @@ module rhea_tb;
     random_start();
     fork
       begin
-        @(posedge clk);
+        // rst_n falls only after trst_n has cleared test_mode and two clk edges have flushed
+        // its synchronizer. That synchronizer has no reset, and a random start can leave
+        // test_mode set, where rst_n would bypass its own synchronizer.
+        wait (trst_n === 1'b0);
+        repeat (2) @(posedge clk);
         #(0.3 * period_ns);
         rst_n = 1'b0;
         random_inputs = 1'b0;
@@ -1774,6 +1819,7 @@ module rhea_tb;
 
     watchdog_cycles = 200000;
     start_run(32'(seed) + 800);
+    macro_fault_pkg::clear_accesses();
 
     // IDCODE is selected after reset; the register is 32 bits long
     shift_dr(64'hC35A, 48, value);
@@ -1874,6 +1920,10 @@ module rhea_tb;
     read_control(IR_SCAN_MODE, 1'b0, value[0]);
     if (value[0] !== 1'b0)
       fail("SCAN_MODE does not read back 0");
+
+    // no traffic has reached the block yet, so only the run below may enable a macro
+    expect_no_access("TAP instructions");
+    macro_fault_pkg::clear_accesses();
     start_mbist();
     read_control(IR_MBIST_CTRL, 1'b1, value[0]);
     if (value[0] !== 1'b1)
@@ -1882,6 +1932,7 @@ module rhea_tb;
     if (status[2:0] !== 3'b100)
       fail($sformatf("MBIST_STATUS %b during a run", status));
     expect_mbist_pass(40000, "TAP run");
+    expect_march_accesses("TAP run");
 
     // Test-Logic-Reset through tms selects IDCODE again
     load_ir(IR_BYPASS);

@@ -13,10 +13,12 @@ module fakeram_256x128 (
   string        instance_path;
   int unsigned  fault_serial;
   logic         stuck;
+  int           macro_index;
 
-  // FAULT HOOK
+  // BENCH HOOKS
   initial begin
     instance_path = $sformatf("%m");
+    macro_index   = macro_fault_pkg::enroll(instance_path);
     fault_serial  = 32'hFFFF_FFFF;
     stuck         = 1'b0;
   end
@@ -35,5 +37,12 @@ module fakeram_256x128 (
       rd_out <= read_word;
     end
   end
+
+  // ACCESS COUNT
+  import macro_fault_pkg::count_access;
+
+  always @(posedge clk)
+    if (ce_in)
+      count_access(macro_index, we_in);
 
 endmodule

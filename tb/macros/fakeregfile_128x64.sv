@@ -16,10 +16,12 @@ module fakeregfile_128x64 (
   string       instance_path;
   int unsigned fault_serial;
   logic        stuck;
+  int          macro_index;
 
-  // FAULT HOOK
+  // BENCH HOOKS
   initial begin
     instance_path = $sformatf("%m");
+    macro_index   = macro_fault_pkg::enroll(instance_path);
     fault_serial  = 32'hFFFF_FFFF;
     stuck         = 1'b0;
   end
@@ -41,5 +43,16 @@ module fakeregfile_128x64 (
       rdata_out <= read_word;
     end
   end
+
+  // ACCESS COUNTS
+  import macro_fault_pkg::count_access;
+
+  always @(posedge wclk)
+    if (wen_in)
+      count_access(macro_index, 1'b1);
+
+  always @(posedge rclk)
+    if (ren_in)
+      count_access(macro_index, 1'b0);
 
 endmodule
