@@ -97,7 +97,7 @@ Floorplan
 
 The first estimate was 6,500 um2 of standard cells (8,000 flops at 0.36 um2 and 40,000 other cells at 0.09 um2) and 8,000 um2 of macros. At 54% that is a core of about 201 x 134 um. The first full-size synthesis gave 5,382 um2 of cells and 8,146 um2 of macros, and the floorplan at 54% is a core of 195.7 x 129.6 um (flow run 4). The outline is derived again from the frozen netlist and fixed at RTL freeze.
 
-- The L0 banks and the L1/L2 pair (stacked) stand in one row flush with the north edge, 84 um tall. Their pins face shared channels about 12 um wide: the pair and B0, B1 and B2, and B3 alone toward the east column. Macro backs abut. The channels hold the bank registers, MBIST compare and hold buffers.
+- The L0 banks and the L1/L2 pair stand in one row flush with the north edge, 84 um tall. The pair is stacked with 0.48 um between its halves, since each half has M4 pins within 0.05 um of the shared edge. Their pins face shared channels about 12 um wide: the pair and B0, B1 and B2, and B3 alone toward the east column. Macro backs abut. The channels hold the bank registers, MBIST compare and hold buffers.
 - The west column beside the macro row holds ``vox_ingress``, ``minmax_reducer``, ``pyramid_builder`` and ``ray_frontend``, and the east column ``seg_merge`` and the voxel output registers.
 - The south band under the macro row runs the full die width (about 201 x 50 um) and holds the lanes, lane 0 west and lane 1 east. Each lane's register-file pair stands flush with the south edge with pins toward its lane.
 - The voxel bus crosses the die on M6, the horizontal layer over the macro row (the macros block M1 to M4, and M5 and M7 are vertical).

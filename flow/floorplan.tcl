@@ -86,8 +86,10 @@ set row_width [expr {5 * $bank_width + 2 * $pin_channel}]
 set west_width [snap [expr {$west_share * ($core_width - $row_width)}] 0.054]
 set row_y [expr {$core_top - $bank_height}]
 
+# The pair halves have M4 pins within 0.05 um of their shared edge, which no wire could reach beside the other half's
+# obstruction, so the low half stands a gap below the high one.
 set x [expr {$core_left + $west_width}]
-place [dict get $pair lo] $x $row_y MY
+place [dict get $pair lo] $x [expr {$row_y - $pair_gap}] MY
 place [dict get $pair hi] $x [expr {$row_y + $pair_height}] MY
 set x [expr {$x + $bank_width + $pin_channel}]
 place [dict get $banks 0] $x $row_y R0

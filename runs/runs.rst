@@ -17,6 +17,12 @@ Run   Date       Stage reached  WNS       TNS      Hold      Overflow   DRC    A
                                 route)
 7     2026-12-25 detailed route                                          1
                  (not finished)
+8     2026-12-25 detailed route +6.3 ps   0        +7.8 ps   0          7,048
+                 (not finished) (global            (global              (pass 2)
+                                route)             route)
+9     2026-12-25 global route   +14.4 ps  0        +5.8 ps   0                 15,097 um2
+                 (repair not    (tree)             (tree)                      (tree)
+                 finished)
 ===== ========== ============== ========= ======== ========= ========== ====== ============
 
 Records:
@@ -27,5 +33,9 @@ Records:
 - Run 6 (run6.rst) routed the design for the first time and stopped in fill.
 - Run 7 repeated routing from run 6's tree with the fill fix. Detailed routing was again at one marker after 38
   passes when the session ended, so it has no figures beyond that and reached neither the ECO nor the GDS.
+- Run 8 (run8.rst) stitched the chains on the legalized placement, with no link over 40 um, and showed that the
+  tree's own legalization raised the skew. It was lost in detailed routing with the machine.
+- Run 9 (run9.rst) legalized the tree before measuring it and trimmed its late and early leaves, for 74.9 ps of skew
+  at SS. It was stopped in the repair at global route.
 - skew_study.rst traces the skew of run 6's tree and the long scan links, and gives the clock-stage change made
   after run 7 started.

@@ -84,8 +84,9 @@ foreach inst [$block getInsts] {
         set where "flush with the south edge of the core"
       }
       stacked {
-        set flush [expr {[$box yMax] == [[[$block findInst u_store.u_pair_hi.u_macro] getBBox] yMin]}]
-        set where "stacked under the high half"
+        set gap [expr {[[[$block findInst u_store.u_pair_hi.u_macro] getBBox] yMin] - [$box yMax]}]
+        set flush [expr {$gap == round($pair_gap * [$block getDbUnitsPerMicron])}]
+        set where [format "stacked %.3f um under the high half" $pair_gap]
       }
     }
     expect macro/$name/place $flush $where

@@ -124,6 +124,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between scan cells of different clock gates or tree branches, transparent while the clock is low"
 
+# RESERVED INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ray_in_data[96]", "ray_in_data[97]", "ray_in_data[98]", "ray_in_data[99]", "ray_in_data[100]", "ray_in_data[101]", "ray_in_data[102]"]
+reason = "bits 102 to 96 of a ray descriptor are reserved and ignored, so synthesis leaves them unread"
+
 # GOALS OF THE IMPLEMENTATION
 [[goal]]
 figure = "clock_skew_ns"
