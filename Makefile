@@ -23,7 +23,7 @@ PDN_KEY := $(firstword $(shell echo $(FLOORPLAN_KEY) $(call hash,flow/pdn.tcl) |
 PLACE_KEY := $(firstword $(shell echo '$(PDN_KEY) $(call hash,flow/place.tcl flow/scan.tcl flow/scan_report.tcl constraints/*.sdc) $(DONT_USE_CELLS)' | sha256sum))
 CTS_KEY := $(firstword $(shell echo $(PLACE_KEY) $(call hash,flow/corners.tcl flow/cts.tcl) | sha256sum))
 ROUTE_KEY := $(firstword $(shell echo $(CTS_KEY) $(call hash,flow/route.tcl) | sha256sum))
-ECO_KEY := $(firstword $(shell echo $(ROUTE_KEY) $(call hash,flow/eco.tcl flow/lockup.tcl flow/scan_report.tcl) | sha256sum))
+ECO_KEY := $(firstword $(shell echo $(ROUTE_KEY) $(call hash,flow/extract.tcl flow/eco.tcl flow/lockup.tcl flow/scan_report.tcl) | sha256sum))
 FINAL_KEY := $(firstword $(shell echo $(ECO_KEY) $(call hash,flow/final.tcl flow/scan_report.tcl) | sha256sum))
 
 stamp = $(FLOW_BUILD)/keys/$(1)-$(2)
@@ -82,6 +82,8 @@ $(call stamp,route,$(ROUTE_KEY)): $(call stamp,cts,$(CTS_KEY))
 
 $(call stamp,eco,$(ECO_KEY)): $(call stamp,route,$(ROUTE_KEY))
 	rm -f $(FLOW_BUILD)/keys/eco-*
+	EXTRACT_DB=$(FLOW_BUILD)/5_route.odb EXTRACT_SPEF=$(FLOW_BUILD)/eco/5_route.spef \
+	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_eco.log
 	touch $@
 

@@ -6,13 +6,9 @@ read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build/reports
-file mkdir $build/eco
 
 # EXTRACTED PARASITICS
-# The kit has one set of extraction rules, so both corners read the same SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco/5_route.spef
+# The kit has one set of extraction rules, so both corners read the same SPEF, which flow/extract.tcl writes.
 foreach corner {slow fast} {
   read_spef -corner $corner $build/eco/5_route.spef
 }
@@ -104,6 +100,7 @@ global_connect
 write_db $build/6_eco.odb
 
 # AFTER THE ECO
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco/6_eco.spef
 foreach corner {slow fast} {

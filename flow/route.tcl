@@ -11,14 +11,8 @@ set reports $build/reports
 set_global_routing_layer_adjustment [lindex $signal_layers 0]-[lindex $signal_layers 1] 0.25
 global_route -congestion_iterations 30 -congestion_report_file $reports/5_congestion.rpt -verbose
 
-# The global router stops on overflow. Detailed routing takes most of the run, so it also waits for setup to be
-# within 100 ps at global route.
 estimate_parasitics -global_routing
-set setup [worst_slack -max]
-puts [format "Global route: setup %.1f ps" $setup]
-if {$setup < -100} {
-  error [format "setup misses by %.1f ps at global route" [expr {-$setup}]]
-}
+puts [format "Global route: setup %.1f ps" [worst_slack -max]]
 
 # REPAIR ON ROUTED ESTIMATES
 # Hold is repaired with the FF sign-off's early macro derate and the delay cells freed, as after the tree.
@@ -36,6 +30,15 @@ report_worst_slack -max > $reports/5_grt_slack.rpt
 report_tns >> $reports/5_grt_slack.rpt
 report_worst_slack -min >> $reports/5_grt_slack.rpt
 write_db $build/5_1_grt.odb
+
+# The global router stops on overflow. Detailed routing takes most of the run, so it also waits for setup to be
+# within 100 ps after the repair at global route. Before the repair, long nets are not yet buffered for their
+# routed length, and setup has read up to 152 ps short there.
+set setup [worst_slack -max]
+puts [format "Global route, repaired: setup %.1f ps" $setup]
+if {$setup < -100} {
+  error [format "setup misses by %.1f ps after the repair at global route" [expr {-$setup}]]
+}
 
 # DETAILED ROUTE
 # The router's own antenna repair is not used, since the technology LEF states no antenna rules.
