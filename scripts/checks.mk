@@ -122,7 +122,8 @@ checks_cases: $(CELL_MODELS)
 	$(call expect_failure,scan_shift,CHECK_SCAN_REPORT=$(CHECK_CASES)/scan_report_missing_flop.tsv,^scan_shift: FAIL)
 	$(call expect_failure,scan_chains,CHECK_SCAN_REPORT=$(CHECK_CASES)/scan_report_missing_flop.tsv,differs from the report)
 	$(CASE_ENV) $(OPENROAD) tests/cases/scan_chains_no_lockup.tcl
-	$(call expect_failure,scan_chains,CHECK_ODB=$(CHECK_CASES)/scan_chains_no_lockup.odb,has no lockup latch)
+	$(call expect_failure,scan_chains,CHECK_ODB=$(CHECK_CASES)/scan_chains_no_lockup.odb \
+	  CHECK_SCAN_REPORT=$(CHECK_SCAN_REPORT),has no lockup latch)
 	$(CASE_ENV) $(OPENROAD) tests/cases/x_after_reset_cut_reset.tcl
 	$(call expect_failure,x_after_reset,CHECK_NETLIST=$(CHECK_CASES)/x_after_reset_cut_reset.v,^x_after_reset: FAIL)
 	$(call expect_failure,mbist_netlist,MBIST_ARGS='$(shell cat tests/cases/mbist_stuck_bank2.args)',FAIL$(comma) fail bits)
