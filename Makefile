@@ -129,6 +129,13 @@ picture: $(call stamp,final,$(FINAL_KEY))
 	PICTURE_SHAPES=$(FLOW_BUILD)/final/layout_shapes.txt PICTURE_PNG=runs/layout.png \
 	  QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py
 
+# WORST PATHS
+# runs/worst_paths.txt is cut from the sign-off timing reports of flow run RUN by this target.
+.PHONY: worst_paths
+worst_paths:
+	test -n "$(RUN)"
+	python3 scripts/worst_paths.py $(FLOW_BUILD)/signoff $(RUN) runs/worst_paths.txt
+
 # SIGN-OFF
 # Every stage is built again from synthesis before the sign-off run, which empties its own folder.
 .PHONY: signoff clean_flow

@@ -23,6 +23,10 @@ Run   Date       Stage reached  WNS       TNS      Hold      Overflow   DRC    A
 9     2026-12-25 global route   +14.4 ps  0        +5.8 ps   0                 15,097 um2
                  (repair not    (tree)             (tree)                      (tree)
                  finished)
+10    2026-12-25 ECO (stopped)  -30.1 ps  -72.8 ps +2.8 ps   0          1      15,097 um2
+                                (routed)           (routed)                    (tree)
+11    2026-12-25 GDS and        -79.9 ps  -128.7   +5.0 ps   0          0      15,173 um2
+                 sign-off       (ECO)     ps (ECO) (ECO)
 ===== ========== ============== ========= ======== ========= ========== ====== ============
 
 Records:
@@ -37,5 +41,10 @@ Records:
   tree's own legalization raised the skew. It was lost in detailed routing with the machine.
 - Run 9 (run9.rst) legalized the tree before measuring it and trimmed its late and early leaves, for 74.9 ps of skew
   at SS. It was stopped in the repair at global route.
+- Run 10 (run10.rst) routed to one marker at the pair's shared edge, which the floorplan now avoids, and showed that
+  extraction before detailed routing spoils the ECO.
+- Run 11 (run11.rst) is the first full pass: clean routing, an ECO, the GDS, the hand-off views and sign-off's
+  timing in every mode at SS and FF, with the layout, deck and logic checks. Its gate-level, power and IR checks had
+  not finished when it was recorded.
 - skew_study.rst traces the skew of run 6's tree and the long scan links, and gives the clock-stage change made
   after run 7 started.
