@@ -35,11 +35,106 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
+# LEAF SPLIT
+# The global router keeps only clock nets without register clock pins on the clock layers, so leaf nets are routed on
+# M2 and M3 like signals. In run 11 the builder left gated leaves whose sinks and driver spanned 60 to 108 um; routed,
+# one carried 86 ps of wire delay and 298 ps of slew at TT to its far sinks, where the M5 estimate that built the tree
+# gave 21 ps. Every leaf net that spans more than 40 um with its driver is therefore split: its sinks are halved
+# across the longer side of their box until each group spans at most 30 um, and each group gets a buffer of its own at
+# its centre. The net that fed them then drives only buffers and is routed on the clock layers.
+set split_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+
+proc pin_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list [expr {($dx + $dy) / double($::dbu)}] [expr {$dx >= $dy ? 0 : 1}]]
+}
+
+proc split_groups {iterms limit} {
+  lassign [pin_span $iterms] span axis
+  if {$span <= $limit || [llength $iterms] < 2} {
+    return [list $iterms]
+  }
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [$iterm getAvgXY] [expr {$axis + 1}]] $iterm]
+  }
+  set sorted {}
+  foreach pair [lsort -real -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_groups [lrange $sorted $half end] $limit]]
+}
+
+proc is_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![string match {BUF*} [$master getName]] && ![string match {INV*} [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0 || ![is_leaf $net]} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [lindex [pin_span [concat $driver $sinks]] 0] <= 40.0} continue
+  foreach group [split_groups $sinks 30.0] {
+    set sx 0
+    set sy 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] ok x y
+      incr sx $x
+      incr sy $y
+    }
+    set n [llength $group]
+    set buffer [odb::dbInst_create $block $split_master leaf_split_buffer_$split_buffers]
+    $buffer setLocation [expr {$sx / $n - [$split_master getWidth] / 2}] [expr {$sy / $n - [$split_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set group_net [odb::dbNet_create $block leaf_split_$split_buffers]
+    $group_net setSigType CLOCK
+    foreach iterm $group {
+      $iterm connect $group_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    incr split_buffers
+  }
+  incr split_nets
+}
+puts "Leaf split: $split_nets nets, $split_buffers buffers"
+detailed_placement
+estimate_parasitics -placement
+
 # MACROS ON THE REGISTER TREE
 # Each macro gets a buffer of its own, placed at the driver of the tree net that should clock it closest to 60 ps
 # ahead of the flops' mean at SS. That meets the macros' 50 ps hold without delay chains and gives the read path the
-# same time. Only nets that no clock gate stops are candidates, within 80 um of the macro's clock pin. The buffer
-# and its wire to the pin are taken as 45 ps and 0.1 ps per um, and the clock report gives the offsets reached.
+# same time. Only nets that no clock gate stops and that drive no register are candidates, within 80 um of the
+# macro's clock pin, so the long wire lies on the clock layers. The buffer, a BUFx16f, stands at the macro's clock
+# pins, whose 25 fF each gave 290 ps of slew at TT behind run 11's BUFx4f 48 um away. The buffer and its wire are
+# taken as 45 ps and 0.1 ps per um, and the clock report gives the offsets reached.
 proc ungated {inst} {
   while 1 {
     set net [[$inst findITerm A] getNet]
@@ -66,16 +161,25 @@ set drivers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} || ![ungated $inst]} continue
   set output [$inst findITerm Y]
+  if {[is_leaf [$output getNet]]} continue
   set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin [$inst getName]/Y] vertices] 0] rise 1]
   if {![dict exists $arrival clk slow]} continue
   lassign [$output getAvgXY] ok x y
   lappend drivers [list [$output getNet] $x $y [sta::time_sta_ui [dict get $arrival clk slow]]]
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set index 0
 dict for {inst iterms} $macro_pins {
-  lassign [[lindex $iterms 0] getAvgXY] ok pin_x pin_y
+  set pin_x 0
+  set pin_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    incr pin_x $x
+    incr pin_y $y
+  }
+  set pin_x [expr {$pin_x / [llength $iterms]}]
+  set pin_y [expr {$pin_y / [llength $iterms]}]
   set best ""
   foreach driver $drivers {
     lassign $driver net x y arrival
@@ -91,7 +195,7 @@ dict for {inst iterms} $macro_pins {
   }
   lassign $best error net x y
   set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
-  $buffer setLocation $x $y
+  $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
   set macro_net [odb::dbNet_create $block macro_clock_$index]

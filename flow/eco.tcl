@@ -9,6 +9,10 @@ set reports $build/reports
 
 # EXTRACTED PARASITICS
 # The kit has one set of extraction rules, so both corners read the same SPEF, which flow/extract.tcl writes.
+# The placement estimate comes first, so that nets which the repair changes are estimated from their pins' places.
+# Without it they had no parasitics at all (EST-0027), and in run 11 the repair put two buffers on the worst path
+# that the extraction after the ECO priced 31 ps slower.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/eco/5_route.spef
 }

@@ -21,8 +21,10 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {25.0 - $m
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# Cut pitches wider than pdngen's default arrays keep V6 and V8 apart by the deck's spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# Cut pitches wider than pdngen's default arrays keep V6 and V8 apart by the deck's spacing. A 1.6 um strap over a
+# 0.12 um one gave a stack of 20 rows whose M6 pad stood 1.536 um tall, over M6's maximum vertical width of 640 nm
+# (M6.W.2, run 11); seven rows stand 0.522 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
@@ -31,7 +33,7 @@ define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE 
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 
 pdngen
 

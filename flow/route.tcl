@@ -16,8 +16,11 @@ puts [format "Global route: setup %.1f ps" [worst_slack -max]]
 
 # REPAIR ON ROUTED ESTIMATES
 # Hold is repaired with the FF sign-off's early macro derate and the delay cells freed, as after the tree.
+# Setup is repaired with 20 ps of margin: in run 11 the worst path lost 48 ps from here to the detailed route, most of
+# it on clock leaves that the router lays on M2 and M3. The leaf split after the tree shortens those leaves, and the
+# margin covers what remains of the difference between the estimate and the routed wires.
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 set_timing_derate -early 0.72 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 10

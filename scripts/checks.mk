@@ -131,5 +131,7 @@ checks_cases: $(CELL_MODELS)
 	$(call expect_failure,slvt_share,CHECK_ODB=$(CHECK_CASES)/slvt_share_swap.odb,^slvt_share: FAIL)
 	$(CASE_ENV) $(OPENROAD) tests/cases/hold_buffers_margin.tcl | tee $(CHECK_CASES)/hold_buffers_margin.log
 	$(call expect_failure,hold_buffers,CHECK_ODB=$(CHECK_CASES)/hold_buffers_margin.odb \
-	  CHECK_HOLD_LOGS=$(CHECK_CASES)/hold_buffers_margin.log,^hold_buffers: FAIL)
+	  CHECK_HOLD_LOGS=$(CHECK_CASES)/hold_buffers_margin.log,not under 8%)
+	# The placement log stands for a stage that logged no hold repair beside a database that holds hold buffers.
+	$(call expect_failure,hold_buffers,CHECK_HOLD_LOGS=$(FLOW_BUILD)/logs/4_place.log,disagree on whether)
 	$(call expect_failure,clock_slew,CHECK_SDCS=func=tests/cases/clock_slew_tight.sdc,^clock_slew: FAIL)

@@ -36,8 +36,11 @@ if {$area <= 0.0} {
 }
 
 # HOLD REPAIR LOGS
-# The logs of the stages that repaired hold say how many buffers were inserted. Later setup repair may take some
-# out again, but a database with none named hold<N> after an insertion means that the naming has changed.
+# The logs of the stages that repaired hold say whether buffers were inserted. Their RSZ-0032 figure counts repairs
+# and not cells: flow run 11's route stage logged 217 where 860 cells named hold<N> appeared and cell area grew by
+# 0.4%, and its tree stage logged 4,190 for 4,190. So the logs are only held against the names: a database with no
+# cell named hold<N> after a logged insertion, or with such cells and no logged insertion, means that the naming has
+# changed and the share below would not be theirs.
 if {[info exists ::env(CHECK_HOLD_LOGS)] && $::env(CHECK_HOLD_LOGS) ne ""} {
   set inserted 0
   foreach log $::env(CHECK_HOLD_LOGS) {
@@ -49,9 +52,9 @@ if {[info exists ::env(CHECK_HOLD_LOGS)] && $::env(CHECK_HOLD_LOGS) ne ""} {
     }
     close $file
   }
-  puts "hold_buffers: $inserted hold buffers inserted by the stages that logged $::env(CHECK_HOLD_LOGS)"
-  if {$hold_count > $inserted || ($inserted && !$hold_count)} {
-    puts "hold_buffers: FAIL, the database holds $hold_count cells named hold<N>, which does not match"
+  puts "hold_buffers: $inserted hold repairs logged by $::env(CHECK_HOLD_LOGS); $hold_count cells named hold<N>"
+  if {($inserted > 0) != ($hold_count > 0)} {
+    puts "hold_buffers: FAIL, the logs and the names disagree on whether hold buffers were inserted"
     exit 1
   }
 } else {
