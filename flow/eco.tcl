@@ -9,10 +9,6 @@ set reports $build/reports
 
 # EXTRACTED PARASITICS
 # The kit has one set of extraction rules, so both corners read the same SPEF, which flow/extract.tcl writes.
-# The placement estimate comes first, so that nets which the repair changes are estimated from their pins' places.
-# Without it they had no parasitics at all (EST-0027), and in run 11 the repair put two buffers on the worst path
-# that the extraction after the ECO priced 31 ps slower.
-estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/eco/5_route.spef
 }
@@ -41,8 +37,12 @@ foreach inst [$block getInsts] {
 source [file join [file dirname [info script]] scan_report.tcl]
 source [file join [file dirname [info script]] lockup.tcl]
 
+# Nets that the repair adds or changes have no parasitics here (EST-0027), and a placement estimate beside the SPEF
+# stops repair_design (EST-0104, run 12). In run 11 the setup repair put two buffers on the worst path that the
+# extraction after the ECO priced 31 ps slower, so setup is repaired by sizing, pin swaps and threshold swaps alone,
+# which keep every net and its extracted parasitics.
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
@@ -93,9 +93,45 @@ dict for {name net} $changed {
   }
 }
 global_route -end_incremental
+
+# The router can stop with DRT-1231 on a pin without an access point, on a net that the ECO did not touch but whose
+# neighbours it moved (run 12: the scan enable pin of gen_lane[0].u_lane.slot_progress[170]). The wires of the nets
+# that it names are destroyed too and the route is run again, up to three times. Its messages go to a file of their
+# own, from which the pins are read; any other error stops the stage.
+proc eco_detailed_route {} {
+  global build reports block
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set log $build/logs/6_eco_route_$attempt.log
+    utl::teeFileBegin $log
+    set failed [catch {
+      detailed_route -output_drc $reports/6_eco_drc.rpt -output_maze $build/logs/6_eco_maze.log -verbose 1
+    } message]
+    utl::teeFileEnd
+    if {!$failed} {
+      return
+    }
+    set file [open $log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {$pins eq "" || $attempt == 4} {
+      error "detailed route of the ECO: $message"
+    }
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "DRT-1231 names $pin, which has no net in the database"
+      }
+      set net [$iterm getNet]
+      puts "ECO route: $pin has no access point, so the wires of [$net getName] are destroyed"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
 if {[dict size $changed]} {
   set_thread_count $::env(NUM_CORES)
-  detailed_route -output_drc $reports/6_eco_drc.rpt -output_maze $build/logs/6_eco_maze.log -verbose 1
+  eco_detailed_route
 }
 # Rows carry the implant of their threshold, so every threshold needs its own fillers.
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -118,6 +118,28 @@ Every check was also seen to fail on its bad input (``make checks_cases``). The 
 all written: GDS, LEF, Liberty at the slow, typical and fast corners in a session each, the netlist, the SPEF and an
 SDC for each mode.
 
+Complete sign-off run
+---------------------
+
+A second ``signoff run signoff/rhea_ess.toml --record -j 8`` on the same build, started in the next session, ran every
+check to its end in 2 h 4 min, alongside run 12's flow. It repeated the figures above and added::
+
+    PASS  gatesim      12 of 12 items passed, 4370 s
+    PASS  mutants      2 of 2 items passed, 3950 s
+    PASS  power        4 of 4 items passed, 7338 s
+    FAIL  ir           1 of 2 items passed, 7441 s
+            fail drop/VSS: 6.4443 % (at most 2.4), 45.1 mV at gen_lane[1].u_lane.u_ctx_hi.u_macro (153.112, 18.72)
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   faults       no [[fault]] is listed for this run
+    SIGNOFF FAIL rhea_ess (not signed off): 22 passed; failed: ir; open: drc, slack, clocks, electrical, goals
+
+Power in the workload's second phase is 66.4 mW at TT. VDD drops 16.2 mV (2.31%) at worst. VSS drops 45.1 mV at lane 1's
+context macro ``u_ctx_hi``, near the south edge. VDD has a bump row at y = 9 to 25 um; VSS has none south of
+y = 34 um. The largest branch current of the VSS analysis, 9.76 mA, runs north on the 1.6 um M9 strap at x = 165 um
+from y = 27.1 to 36.5 um, into that bump row, and the three other VSS straps carry 6.5 to 9.0 mA over the same span.
+The south band's VSS current thus reaches its bumps only over 1.6 um M9 straps; how much of the drop each layer makes
+was not measured. ``--record`` wrote the 21 figures of this run to signoff.csv.
+
 Next
 ----
 
