@@ -103,7 +103,7 @@ The first estimate was 6,500 um2 of standard cells (8,000 flops at 0.36 um2 and 
 - The voxel bus crosses the die on M6, the horizontal layer over the macro row (the macros block M1 to M4, and M5 and M7 are vertical).
 - The TAP, ``mbist_ctrl`` and ``test_ctrl`` sit near the south centre. Scan pins are spread along the south edge, one pair per 12.5 um.
 - Signals use M1 to M7. The mesh that carries current across the block is on M8 (horizontal) and M9 (vertical), fed by bumps every 50 um for each rail. Below it there are only the M1/M2 rails, M5 straps that tie the rails and the macros' M4 supply pins, and via stacks from M5 to M8.
-- ``clk`` enters at the south centre. The tree clocks the macros about 60 ps ahead of the flops, which meets the macros' 50 ps hold without delay chains. Skew is measured over flops.
+- ``clk`` enters at the south centre. The tree clocks the macros about 60 ps ahead of the flops, through a BUFx16f at each macro's clock pins, which meets the macros' 50 ps hold without delay chains. Skew is measured over flops. The router lays clock leaves, the nets with register clock pins, on M2 and M3 like signals, so no leaf spans more than 40 um with its driver: longer ones are split into groups of at most 30 um, each behind a buffer of its own.
 
 Budgets
 -------
