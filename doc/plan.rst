@@ -8,39 +8,39 @@ The block is one flat ASAP7 level, ``rhea_ess``, clocked at 850 MHz (1.176 ns) a
 Units
 -----
 
-============================== ==================================================================
-Unit                           Function
-============================== ==================================================================
-``vox_ingress``                input registers, beat and brick counters, alignment
-``minmax_reducer``             eight-voxel min-max tree and brick accumulator
-``vox_pipe``                   four-cycle pass-through with the brick sideband
-``pyramid_builder``            group accumulators L0 to root, bottom-up writes, slot states, swap
-``node_store``                 L0 banks, L1/L2 pair, L3 flops, bank arbiters, return crossbar
-``ray_frontend``               packet decode, configuration registers, dispatch, configuration wait
-``trav_lane``                  24 ray slots, scheduler, six-stage step loop, context store
-``seg_merge``                  per-lane record FIFOs, builder event registers, merge into ``seg_out``
-``tap_ctrl``                   1149.1 TAP, instruction register, data registers, MBIST result copy
-``mbist_ctrl``                 March C- engine over every macro
-``test_ctrl``                  reset synchronizer, reset bypass, ``test_mode`` synchronizer
-``sram_256x128``, ``sram_256x64``, ``rf_128x64`` macro wrappers with input registers, MBIST mux and compare
-``clock_gate``, ``sync_2ff``, ``reset_sync`` cell wrappers
-============================== ==================================================================
+================================================= ==================================================================
+Unit                                              Function
+================================================= ==================================================================
+``vox_ingress``                                   input registers, beat and brick counters, alignment
+``minmax_reducer``                                eight-voxel min-max tree and brick accumulator
+``vox_pipe``                                      four-cycle pass-through with the brick sideband
+``pyramid_builder``                               group accumulators L0 to root, bottom-up writes, slot states, swap
+``node_store``                                    L0 banks, L1/L2 pair, L3 flops, bank arbiters, return crossbar
+``ray_frontend``                                  packet decode, configuration registers, dispatch, configuration wait
+``trav_lane``                                     24 ray slots, scheduler, six-stage step loop, context store
+``seg_merge``                                     per-lane record FIFOs, builder event registers, merge into ``seg_out``
+``tap_ctrl``                                      1149.1 TAP, instruction register, data registers, MBIST result copy
+``mbist_ctrl``                                    March C- engine over every macro
+``test_ctrl``                                     reset synchronizer, reset bypass, ``test_mode`` synchronizer
+``sram_256x128``, ``sram_256x64``, ``rf_128x64``  macro wrappers with input registers, MBIST mux and compare
+``clock_gate``, ``sync_2ff``, ``reset_sync``      cell wrappers
+================================================= ==================================================================
 
 ``NUM_LANES`` sets the number of traversal lanes. It is two, as chosen from the first synthesis (see Lane count below). The block then holds ten macros: four ``fakeram_256x128``, two ``fakeram_256x64`` and two ``fakeregfile_128x64`` for each lane.
 
 Memories
 --------
 
-================ ================================ ======================================
-Store            Macros                           Word
-================ ================================ ======================================
-L0 groups        four ``fakeram_256x128`` (B0-B3) bank ``group[1:0]``, word ``{slot, group[8:2]}``
-L1 and L2 groups two ``fakeram_256x64`` as one     word ``{slot, level, index}``
-                 128-bit bank (low, high half)
-L3 groups        flops in ``node_store``          one group a slot
-root             builder accumulator              sent in the volume-complete record
-ray contexts     two ``fakeregfile_128x64`` a lane word ``{slot[4:0], depth[1:0]}``
-================ ================================ ======================================
+================= ================================== ================================================
+Store             Macros                             Word
+================= ================================== ================================================
+L0 groups         four ``fakeram_256x128`` (B0-B3)   bank ``group[1:0]``, word ``{slot, group[8:2]}``
+L1 and L2 groups  two ``fakeram_256x64`` as one      word ``{slot, level, index}``
+                  128-bit bank (low, high half)
+L3 groups         flops in ``node_store``            one group a slot
+root              builder accumulator                sent in the volume-complete record
+ray contexts      two ``fakeregfile_128x64`` a lane  word ``{slot[4:0], depth[1:0]}``
+================= ================================== ================================================
 
 A context is 128 bits: the ray's tag, signs and parallel flags and the node's six parameters (``t0`` and ``t1`` on each axis), 118 bits in the order of the dispatched ray, with ten unused bits. Tag, signs and flags are copied into the context at every depth rather than kept in per-slot flops, which saves about 530 flops and a 22-bit 24:1 multiplexer a lane. The per-slot flops hold valid, depth, progress and group path only.
 

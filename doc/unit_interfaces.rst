@@ -28,26 +28,26 @@ Builder, slots and swap
 
 ``pyramid_builder`` takes ``brick_done``, ``fold_valid`` and ``fold_first`` and builds groups bottom-up. It claims slots, keeps the slot states and the rendered slot, and writes groups through the ``bw_*`` port of ``node_store``.
 
-=========================== ===== ===============================================================
-Signal                      Width Meaning
-=========================== ===== ===============================================================
-``bw_valid``                1     write one group this cycle; always wins over lane reads
-``bw_pair``                 1     0: L0 bank ``bw_bank``; 1: the L1/L2 pair
-``bw_bank``                 2     L0 bank, group number bits 1:0
-``bw_addr``                 8     L0: ``{slot, group[8:2]}``; pair: ``{slot, level, index[5:0]}`` (level 0 is L1, 1 is L2)
-``bw_data``                 128   the group, child *c* in bits ``16c+15:16c``
-``bw_l3_we``                1     write the L3 group of ``bw_l3_slot`` into the flops of ``node_store``
-``bw_l3_slot``              1     slot of the L3 group write
-``bw_l3_data``              128   the L3 group
-``render_valid``            1     a volume is rendered
-``render_slot``             1     its slot
-``swap_req``                1     level from the front end, held until ``swap_done``
-``swap_done``               1     pulse: the swap has taken effect or found nothing
-``swap_made``, ``swap_slot`` 1    with ``swap_done``: a volume was made rendered, and its slot
-``evt_complete``            1     pulse: a volume completed; ``evt_complete_data`` = ``{slot, max, min}``
-``evt_skipped``             1     pulse: a volume was skipped or abandoned; ``evt_skip_reason``
-``mbist_active``            1     while high: abandon any build, write nothing, free both slots and the rendered volume; afterwards wait for ``vox_in_first``
-=========================== ===== ===============================================================
+============================= ===== ===============================================================
+Signal                        Width Meaning
+============================= ===== ===============================================================
+``bw_valid``                  1     write one group this cycle; always wins over lane reads
+``bw_pair``                   1     0: L0 bank ``bw_bank``; 1: the L1/L2 pair
+``bw_bank``                   2     L0 bank, group number bits 1:0
+``bw_addr``                   8     L0: ``{slot, group[8:2]}``; pair: ``{slot, level, index[5:0]}`` (level 0 is L1, 1 is L2)
+``bw_data``                   128   the group, child *c* in bits ``16c+15:16c``
+``bw_l3_we``                  1     write the L3 group of ``bw_l3_slot`` into the flops of ``node_store``
+``bw_l3_slot``                1     slot of the L3 group write
+``bw_l3_data``                128   the L3 group
+``render_valid``              1     a volume is rendered
+``render_slot``               1     its slot
+``swap_req``                  1     level from the front end, held until ``swap_done``
+``swap_done``                 1     pulse: the swap has taken effect or found nothing
+``swap_made``, ``swap_slot``  1     with ``swap_done``: a volume was made rendered, and its slot
+``evt_complete``              1     pulse: a volume completed; ``evt_complete_data`` = ``{slot, max, min}``
+``evt_skipped``               1     pulse: a volume was skipped or abandoned; ``evt_skip_reason``
+``mbist_active``              1     while high: abandon any build, write nothing, free both slots and the rendered volume; afterwards wait for ``vox_in_first``
+============================= ===== ===============================================================
 
 The builder owns the swap wait (a building slot, a pending volume, the idle limit). The root of each volume is the builder's own accumulator and is sent in the volume-complete record.
 

@@ -127,3 +127,80 @@ Hold WNS                                    -3.8 ps        +5.4 ps
 
 The repair buffered 7 nets for slew, resized five cells for setup (three up, two to a faster threshold) and added 23
 hold buffers; 72 nets were rerouted. The final database has 15,017 um2 of design area, against 15,173 um2 in run 11.
+
+Sign-off
+--------
+
+``signoff run signoff/rhea_ess.toml --record -j 11`` ran on the final database, every check to its end, in 1 h 43 min (6,156 s to its last check).
+It read signoff/pending as it stood after run 11, so the rows whose misses run 12 no longer has failed as stale::
+
+    PASS  lock, size, structure, placement, design, crossings, bench, equiv, lvs, parasitics, corners, exceptions,
+          constrained, sdc, grid, routing, coverage, rtl, macros, gatesim, mutants, power
+    FAIL  electrical   fail pending/slew/*/SS: nothing fails under the pending row rhea_ess:electrical:slew/*/SS: remove the row
+    FAIL  slack        fail pending/setup/*/SS: nothing fails under the pending row rhea_ess:slack:setup/*/SS: remove the row
+    FAIL  clocks       fail pending/slew/*/TT: nothing fails under the pending row rhea_ess:clocks:slew/*/TT: remove the row
+    FAIL  drc          fail pending/rule/M6.W.2: nothing fails under the pending row rhea_ess:drc:rule/M6.W.2: remove the row
+                       fail pending/rule/V7.M7.EN.1: nothing fails under the pending row rhea_ess:drc:rule/V7.M7.EN.1: remove the row
+    FAIL  ir           0 of 2 items passed, 6156 s
+            fail drop/VDD: 3.0503 % (at most 2.4), 21.4 mV at gen_lane[0].u_lane.u_ctx_hi.u_macro (55.264, 19.104)
+            fail drop/VSS: 7.2651 % (at most 2.4), 50.9 mV at gen_lane[1].u_lane.u_ctx_hi.u_macro (153.112, 18.72)
+    OPEN  goals        fail clock_skew_ns: 0.10616 (at most 0.08)
+    SIGNOFF FAIL rhea_ess (not signed off): 22 passed; failed: ir, drc, slack, clocks, electrical; open: goals
+
+Those five rows, and the row of the own hold buffer check, which now passes, were then taken out of signoff/pending, and ``signoff run --only slack,electrical,clocks,drc`` on the
+same build, with the new file, passed all four::
+
+    PASS  electrical   25 of 25 items passed
+    PASS  slack        84 of 84 items passed
+    PASS  clocks       32 of 32 items passed
+    PASS  drc          3 of 3 items passed
+
+========================================== =================== ===================
+Sign-off figure                            Run 11              Run 12
+========================================== =================== ===================
+Setup, func / capture / mbist, SS          -79.9 ps            +3.0 ps
+Setup, shift, SS                           +277.7 ps           +286.0 ps
+Hold, FF, every mode                       +5.0 ps             +5.0 ps
+Pins over the 0.32 ns slew limit, SS       8                   0
+Clock-pin slew at TT, worst                298.3 ps            37.3 ps
+DRC rules beyond a stock block's           M6.W.2, V7.M7.EN.1  none
+Clock skew                                 86.6 ps             106.2 ps
+Power, TT                                  66.4 mW             66.4 mW
+IR drop, VDD / VSS                         2.31% / 6.44%       3.05% / 7.27%
+Wire                                       427,376 um          408,010 um
+========================================== =================== ===================
+
+The worst setup path of each timed mode now runs from ``u_store.source_s4[3]`` to lane 1's stage-5 occupancy register,
+launched at 381.4 ps through one split leaf and captured at 316.4 ps on lane 1's gated tree; worst_paths.txt holds it.
+
+The project's own checks on the same build (``make checks``) all pass, and each failed on its bad input
+(``make checks_cases``, nine cases):
+
+=================== ======================================================================
+Check               Result
+=================== ======================================================================
+scan_shift          pass, 16 chains of up to 431 flops, 495 shifts at 10 ns
+x_after_reset       pass, control outputs known in all 1,630 clk samples
+mbist_netlist       pass, 5,680 clk cycles, every macro; the planted fault fails macro 9 alone
+scan_chains         pass, longest link 38.0 um, 1,426 lockup latches
+slvt_share          pass, 17.52% of the cells
+hold_buffers        pass, 2,414 buffers, 2.61% of the cell area; 2,414 logged
+clock_slew          N/A, the SDC sets no clock slew limit of its own
+=================== ======================================================================
+
+The hand-off views (``make views``) were all written, and ``make picture`` drew layout.png from the final database.
+
+Both misses are new or larger than in run 11. Skew rose from 86.6 to 106.2 ps: the 18 latest sinks, 410 to 435 ps at
+SS, hang from 10 of the buffers that split the builder's gated leaves (``leaf_split_buffer_68`` to ``_84``), whose
+inputs the skew trim had already moved up one level; the earliest flops, in ``u_builder.group2``, see 329.0 ps. IR drop
+rose on both rails, VSS from 6.44% to 7.27% and VDD from 2.31% to 3.05%, both at the context macros near the south
+edge. The via stacks now have seven rows instead of 20, but how much of the rise that makes was not separated.
+
+Next
+----
+
+- IR drop: put several M9 straps under each bump column, with the sources on each, so that the south band's current
+  reaches its bumps over more than one 1.6 um strap; measure the via stacks' share on the same build.
+- Skew: keep the split buffers of gated leaves off the latest level, for instance by splitting before the builder
+  balances its gated branches, and measure skew after routing rather than at the tree's estimate.
+- signoff/pending now holds run 12's three misses; a complete sign-off run has not yet read it.

@@ -18,8 +18,8 @@ Run   Date       Stage reached  WNS       TNS      Hold      Overflow   DRC    A
 7     2026-12-25 detailed route                                          1
                  (not finished)
 8     2026-12-25 detailed route +6.3 ps   0        +7.8 ps   0          7,048
-                 (not finished) (global            (global              (pass 2)
-                                route)             route)
+                 (not finished) (global            (global              (pass
+                                route)             route)               2)
 9     2026-12-25 global route   +14.4 ps  0        +5.8 ps   0                 15,097 um2
                  (repair not    (tree)             (tree)                      (tree)
                  finished)
@@ -27,6 +27,8 @@ Run   Date       Stage reached  WNS       TNS      Hold      Overflow   DRC    A
                                 (routed)           (routed)                    (tree)
 11    2026-12-25 GDS and        -79.9 ps  -128.7   +5.0 ps   0          0      15,173 um2
                  sign-off       (ECO)     ps (ECO) (ECO)
+12    2026-12-25 GDS and        +3.0 ps   0        +5.4 ps   0          0      15,017 um2
+                 sign-off       (ECO)     (ECO)    (ECO)
 ===== ========== ============== ========= ======== ========= ========== ====== ============
 
 Records:
@@ -44,7 +46,9 @@ Records:
 - Run 10 (run10.rst) routed to one marker at the pair's shared edge, which the floorplan now avoids, and showed that
   extraction before detailed routing spoils the ECO.
 - Run 11 (run11.rst) is the first full pass: clean routing, an ECO, the GDS, the hand-off views and sign-off's
-  timing in every mode at SS and FF, with the layout, deck and logic checks. Its gate-level, power and IR checks had
-  not finished when it was recorded.
+  timing in every mode at SS and FF, with the layout, deck and logic checks. A second sign-off run completed its
+  gate-level, power and IR checks, and IR fails on VSS (6.44% against 2.4%).
 - skew_study.rst traces the skew of run 6's tree and the long scan links, and gives the clock-stage change made
   after run 7 started.
+- Run 12 (run12.rst) split the long clock leaves, put the macro clock buffers at their pins and cut the supply via
+  stacks to seven rows. Its sign-off met timing, slew, clock-pin slew and the DRC deck in every mode.
