@@ -57,7 +57,7 @@ The frozen netlist measures 5,548.9 um2 of standard cells and 8,146.0 um2 of mac
 
 Tools the project needs: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout and the ASAP7 platform of the flow.
 
-- `make ci` is the test command, and `.ci/run` calls it. It runs `signoff run signoff/rhea_ess.toml --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan check with its bad cases, and the scan chain check on the placed database. On a clean checkout of 60798b6, with an empty HOME, it passed in 17 minutes (1,045 s).
+- `make ci` is the test command, and `.ci/run` calls it. It runs `signoff run signoff/rhea_ess.toml --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan check with its bad cases, and the scan chain check on the placed database. On a clean checkout of 9ee6219, with an empty HOME, it passed in 16 minutes (950 s).
 - `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make eco` and `make final` build each stage under `build/flow/` (or `FLOW_BUILD=`). A stage is rebuilt when the content of its inputs changes, and each stage saves its database.
 - `make views` writes the hand-off views beside the final database: GDS, LEF, Liberty at each corner (one session a corner), the netlist, the SPEF and an SDC for each mode.
 - `make checks` runs the project's own checks on the final build, and `make checks_cases` shows each of them failing on a bad input.
@@ -72,6 +72,8 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 - doc/integration.rst: connection, scan and memory test.
 - doc/design_review.rst: the review findings and what covers each.
 - runs/runs.rst: every run of the flow and a record of each that decided something.
+- runs/signoff.csv: the figures of flow run 12's sign-off run, written by `signoff run --record`.
+- runs/worst_paths.txt: the worst setup and hold path of each mode in flow run 12, cut from its sign-off reports by `make worst_paths RUN=12`.
 
 ## Open items
 
