@@ -1,41 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build/2_floorplan.odb
-
-# SUPPLY NETS
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -power VDD -ground VSS
-
-# CORE GRID
-# Only the rails, the M5 ties and the via stacks to the mesh lie below M8, so M6 and M7 stay free for signals.
-# M9 straps follow the bump columns (each rail every 50 um, the two rails 25 um apart), and M8 spreads their current.
-set mesh_width 1.6
-define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {5.4 - $mesh_width}] -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {25.0 - $mesh_width}] -pitch 50.0 -offset 12.5
-
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-# Cut pitches wider than pdngen's default arrays keep V6 and V8 apart by the deck's spacing. A 1.6 um strap over a
-# 0.12 um one gave a stack of 20 rows whose M6 pad stood 1.536 um tall, over M6's maximum vertical width of 640 nm
-# (M6.W.2, run 11); seven rows stand 0.522 um.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
-
-# MACRO GRID
-# M5 straps cross every macro's M4 supply pins and rise to the core grid's M8 by the same via stacks.
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
-
-pdngen
+source [file join [file dirname [info script]] pdn_grid.tcl]
 
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -114,3 +114,8 @@ max = 4
 [[goal]]
 figure = "bench_step_cycles"
 max = 6
+
+# Outline at RTL freeze: the frozen netlist at 54% starting utilization, 3:2, with the core margins.
+[[goal]]
+figure = "die_area_um2"
+max = 26787

@@ -81,35 +81,53 @@ load_ff = 10
 
 # POWER
 # Activity comes from the second phase of the workload, in which both lanes traverse under a full voxel stream.
-# The supplies are fed from the chip's bumps, 50 um apart for each rail, with the VSS array offset by 25 um in x
-# and y from the VDD array. Each bump sits over an M9 strap and feeds it over a 16 um pad, given as points 2 um apart.
+# The supplies are fed from the chip's bump array at 50 um pitch, with VDD and VSS alternating as a checkerboard
+# (flow/bumps.tcl), six bumps a rail.
 [power]
 workload = "test=workload"
 from_ns = "phase2_start_ns"
 to_ns = "phase2_end_ns"
+# Written by scripts/ir_grid.tcl (IR_TOML) from the bump map in flow/bumps.tcl and the grid of flow/pdn_grid.tcl:
+# each bump feeds the M9 straps of its own rail under its 16 um pad, at points 2 um apart.
 sources.VDD = [
-  ["M9", 39.66, 9.0], ["M9", 39.66, 11.0], ["M9", 39.66, 13.0], ["M9", 39.66, 15.0], ["M9", 39.66, 17.0], ["M9", 39.66, 19.0], ["M9", 39.66, 21.0], ["M9", 39.66, 23.0], ["M9", 39.66, 25.0],
-  ["M9", 39.66, 59.0], ["M9", 39.66, 61.0], ["M9", 39.66, 63.0], ["M9", 39.66, 65.0], ["M9", 39.66, 67.0], ["M9", 39.66, 69.0], ["M9", 39.66, 71.0], ["M9", 39.66, 73.0], ["M9", 39.66, 75.0],
-  ["M9", 39.66, 109.0], ["M9", 39.66, 111.0], ["M9", 39.66, 113.0], ["M9", 39.66, 115.0], ["M9", 39.66, 117.0], ["M9", 39.66, 119.0], ["M9", 39.66, 121.0], ["M9", 39.66, 123.0], ["M9", 39.66, 125.0],
-  ["M9", 89.66, 9.0], ["M9", 89.66, 11.0], ["M9", 89.66, 13.0], ["M9", 89.66, 15.0], ["M9", 89.66, 17.0], ["M9", 89.66, 19.0], ["M9", 89.66, 21.0], ["M9", 89.66, 23.0], ["M9", 89.66, 25.0],
-  ["M9", 89.66, 59.0], ["M9", 89.66, 61.0], ["M9", 89.66, 63.0], ["M9", 89.66, 65.0], ["M9", 89.66, 67.0], ["M9", 89.66, 69.0], ["M9", 89.66, 71.0], ["M9", 89.66, 73.0], ["M9", 89.66, 75.0],
-  ["M9", 89.66, 109.0], ["M9", 89.66, 111.0], ["M9", 89.66, 113.0], ["M9", 89.66, 115.0], ["M9", 89.66, 117.0], ["M9", 89.66, 119.0], ["M9", 89.66, 121.0], ["M9", 89.66, 123.0], ["M9", 89.66, 125.0],
-  ["M9", 139.66, 9.0], ["M9", 139.66, 11.0], ["M9", 139.66, 13.0], ["M9", 139.66, 15.0], ["M9", 139.66, 17.0], ["M9", 139.66, 19.0], ["M9", 139.66, 21.0], ["M9", 139.66, 23.0], ["M9", 139.66, 25.0],
-  ["M9", 139.66, 59.0], ["M9", 139.66, 61.0], ["M9", 139.66, 63.0], ["M9", 139.66, 65.0], ["M9", 139.66, 67.0], ["M9", 139.66, 69.0], ["M9", 139.66, 71.0], ["M9", 139.66, 73.0], ["M9", 139.66, 75.0],
-  ["M9", 139.66, 109.0], ["M9", 139.66, 111.0], ["M9", 139.66, 113.0], ["M9", 139.66, 115.0], ["M9", 139.66, 117.0], ["M9", 139.66, 119.0], ["M9", 139.66, 121.0], ["M9", 139.66, 123.0], ["M9", 139.66, 125.0],
-  ["M9", 189.66, 9.0], ["M9", 189.66, 11.0], ["M9", 189.66, 13.0], ["M9", 189.66, 15.0], ["M9", 189.66, 17.0], ["M9", 189.66, 19.0], ["M9", 189.66, 21.0], ["M9", 189.66, 23.0], ["M9", 189.66, 25.0],
-  ["M9", 189.66, 59.0], ["M9", 189.66, 61.0], ["M9", 189.66, 63.0], ["M9", 189.66, 65.0], ["M9", 189.66, 67.0], ["M9", 189.66, 69.0], ["M9", 189.66, 71.0], ["M9", 189.66, 73.0], ["M9", 189.66, 75.0],
-  ["M9", 189.66, 109.0], ["M9", 189.66, 111.0], ["M9", 189.66, 113.0], ["M9", 189.66, 115.0], ["M9", 189.66, 117.0], ["M9", 189.66, 119.0], ["M9", 189.66, 121.0], ["M9", 189.66, 123.0], ["M9", 189.66, 125.0],
+  ["M9", 20.313, 9], ["M9", 20.313, 11], ["M9", 20.313, 13], ["M9", 20.313, 15], ["M9", 20.313, 17], ["M9", 20.313, 19], ["M9", 20.313, 21], ["M9", 20.313, 23], ["M9", 20.313, 25],
+  ["M9", 26.563, 9], ["M9", 26.563, 11], ["M9", 26.563, 13], ["M9", 26.563, 15], ["M9", 26.563, 17], ["M9", 26.563, 19], ["M9", 26.563, 21], ["M9", 26.563, 23], ["M9", 26.563, 25],
+  ["M9", 32.813, 9], ["M9", 32.813, 11], ["M9", 32.813, 13], ["M9", 32.813, 15], ["M9", 32.813, 17], ["M9", 32.813, 19], ["M9", 32.813, 21], ["M9", 32.813, 23], ["M9", 32.813, 25],
+  ["M9", 120.313, 9], ["M9", 120.313, 11], ["M9", 120.313, 13], ["M9", 120.313, 15], ["M9", 120.313, 17], ["M9", 120.313, 19], ["M9", 120.313, 21], ["M9", 120.313, 23], ["M9", 120.313, 25],
+  ["M9", 126.563, 9], ["M9", 126.563, 11], ["M9", 126.563, 13], ["M9", 126.563, 15], ["M9", 126.563, 17], ["M9", 126.563, 19], ["M9", 126.563, 21], ["M9", 126.563, 23], ["M9", 126.563, 25],
+  ["M9", 132.813, 9], ["M9", 132.813, 11], ["M9", 132.813, 13], ["M9", 132.813, 15], ["M9", 132.813, 17], ["M9", 132.813, 19], ["M9", 132.813, 21], ["M9", 132.813, 23], ["M9", 132.813, 25],
+  ["M9", 70.313, 59], ["M9", 70.313, 61], ["M9", 70.313, 63], ["M9", 70.313, 65], ["M9", 70.313, 67], ["M9", 70.313, 69], ["M9", 70.313, 71], ["M9", 70.313, 73], ["M9", 70.313, 75],
+  ["M9", 76.563, 59], ["M9", 76.563, 61], ["M9", 76.563, 63], ["M9", 76.563, 65], ["M9", 76.563, 67], ["M9", 76.563, 69], ["M9", 76.563, 71], ["M9", 76.563, 73], ["M9", 76.563, 75],
+  ["M9", 82.813, 59], ["M9", 82.813, 61], ["M9", 82.813, 63], ["M9", 82.813, 65], ["M9", 82.813, 67], ["M9", 82.813, 69], ["M9", 82.813, 71], ["M9", 82.813, 73], ["M9", 82.813, 75],
+  ["M9", 170.313, 59], ["M9", 170.313, 61], ["M9", 170.313, 63], ["M9", 170.313, 65], ["M9", 170.313, 67], ["M9", 170.313, 69], ["M9", 170.313, 71], ["M9", 170.313, 73], ["M9", 170.313, 75],
+  ["M9", 176.563, 59], ["M9", 176.563, 61], ["M9", 176.563, 63], ["M9", 176.563, 65], ["M9", 176.563, 67], ["M9", 176.563, 69], ["M9", 176.563, 71], ["M9", 176.563, 73], ["M9", 176.563, 75],
+  ["M9", 182.813, 59], ["M9", 182.813, 61], ["M9", 182.813, 63], ["M9", 182.813, 65], ["M9", 182.813, 67], ["M9", 182.813, 69], ["M9", 182.813, 71], ["M9", 182.813, 73], ["M9", 182.813, 75],
+  ["M9", 20.313, 109], ["M9", 20.313, 111], ["M9", 20.313, 113], ["M9", 20.313, 115], ["M9", 20.313, 117], ["M9", 20.313, 119], ["M9", 20.313, 121], ["M9", 20.313, 123], ["M9", 20.313, 125],
+  ["M9", 26.563, 109], ["M9", 26.563, 111], ["M9", 26.563, 113], ["M9", 26.563, 115], ["M9", 26.563, 117], ["M9", 26.563, 119], ["M9", 26.563, 121], ["M9", 26.563, 123], ["M9", 26.563, 125],
+  ["M9", 32.813, 109], ["M9", 32.813, 111], ["M9", 32.813, 113], ["M9", 32.813, 115], ["M9", 32.813, 117], ["M9", 32.813, 119], ["M9", 32.813, 121], ["M9", 32.813, 123], ["M9", 32.813, 125],
+  ["M9", 120.313, 109], ["M9", 120.313, 111], ["M9", 120.313, 113], ["M9", 120.313, 115], ["M9", 120.313, 117], ["M9", 120.313, 119], ["M9", 120.313, 121], ["M9", 120.313, 123], ["M9", 120.313, 125],
+  ["M9", 126.563, 109], ["M9", 126.563, 111], ["M9", 126.563, 113], ["M9", 126.563, 115], ["M9", 126.563, 117], ["M9", 126.563, 119], ["M9", 126.563, 121], ["M9", 126.563, 123], ["M9", 126.563, 125],
+  ["M9", 132.813, 109], ["M9", 132.813, 111], ["M9", 132.813, 113], ["M9", 132.813, 115], ["M9", 132.813, 117], ["M9", 132.813, 119], ["M9", 132.813, 121], ["M9", 132.813, 123], ["M9", 132.813, 125],
 ]
 sources.VSS = [
-  ["M9", 14.66, 34.0], ["M9", 14.66, 36.0], ["M9", 14.66, 38.0], ["M9", 14.66, 40.0], ["M9", 14.66, 42.0], ["M9", 14.66, 44.0], ["M9", 14.66, 46.0], ["M9", 14.66, 48.0], ["M9", 14.66, 50.0],
-  ["M9", 14.66, 84.0], ["M9", 14.66, 86.0], ["M9", 14.66, 88.0], ["M9", 14.66, 90.0], ["M9", 14.66, 92.0], ["M9", 14.66, 94.0], ["M9", 14.66, 96.0], ["M9", 14.66, 98.0], ["M9", 14.66, 100.0],
-  ["M9", 64.66, 34.0], ["M9", 64.66, 36.0], ["M9", 64.66, 38.0], ["M9", 64.66, 40.0], ["M9", 64.66, 42.0], ["M9", 64.66, 44.0], ["M9", 64.66, 46.0], ["M9", 64.66, 48.0], ["M9", 64.66, 50.0],
-  ["M9", 64.66, 84.0], ["M9", 64.66, 86.0], ["M9", 64.66, 88.0], ["M9", 64.66, 90.0], ["M9", 64.66, 92.0], ["M9", 64.66, 94.0], ["M9", 64.66, 96.0], ["M9", 64.66, 98.0], ["M9", 64.66, 100.0],
-  ["M9", 114.66, 34.0], ["M9", 114.66, 36.0], ["M9", 114.66, 38.0], ["M9", 114.66, 40.0], ["M9", 114.66, 42.0], ["M9", 114.66, 44.0], ["M9", 114.66, 46.0], ["M9", 114.66, 48.0], ["M9", 114.66, 50.0],
-  ["M9", 114.66, 84.0], ["M9", 114.66, 86.0], ["M9", 114.66, 88.0], ["M9", 114.66, 90.0], ["M9", 114.66, 92.0], ["M9", 114.66, 94.0], ["M9", 114.66, 96.0], ["M9", 114.66, 98.0], ["M9", 114.66, 100.0],
-  ["M9", 164.66, 34.0], ["M9", 164.66, 36.0], ["M9", 164.66, 38.0], ["M9", 164.66, 40.0], ["M9", 164.66, 42.0], ["M9", 164.66, 44.0], ["M9", 164.66, 46.0], ["M9", 164.66, 48.0], ["M9", 164.66, 50.0],
-  ["M9", 164.66, 84.0], ["M9", 164.66, 86.0], ["M9", 164.66, 88.0], ["M9", 164.66, 90.0], ["M9", 164.66, 92.0], ["M9", 164.66, 94.0], ["M9", 164.66, 96.0], ["M9", 164.66, 98.0], ["M9", 164.66, 100.0],
+  ["M9", 67.188, 9], ["M9", 67.188, 11], ["M9", 67.188, 13], ["M9", 67.188, 15], ["M9", 67.188, 17], ["M9", 67.188, 19], ["M9", 67.188, 21], ["M9", 67.188, 23], ["M9", 67.188, 25],
+  ["M9", 73.438, 9], ["M9", 73.438, 11], ["M9", 73.438, 13], ["M9", 73.438, 15], ["M9", 73.438, 17], ["M9", 73.438, 19], ["M9", 73.438, 21], ["M9", 73.438, 23], ["M9", 73.438, 25],
+  ["M9", 79.688, 9], ["M9", 79.688, 11], ["M9", 79.688, 13], ["M9", 79.688, 15], ["M9", 79.688, 17], ["M9", 79.688, 19], ["M9", 79.688, 21], ["M9", 79.688, 23], ["M9", 79.688, 25],
+  ["M9", 167.188, 9], ["M9", 167.188, 11], ["M9", 167.188, 13], ["M9", 167.188, 15], ["M9", 167.188, 17], ["M9", 167.188, 19], ["M9", 167.188, 21], ["M9", 167.188, 23], ["M9", 167.188, 25],
+  ["M9", 173.438, 9], ["M9", 173.438, 11], ["M9", 173.438, 13], ["M9", 173.438, 15], ["M9", 173.438, 17], ["M9", 173.438, 19], ["M9", 173.438, 21], ["M9", 173.438, 23], ["M9", 173.438, 25],
+  ["M9", 179.688, 9], ["M9", 179.688, 11], ["M9", 179.688, 13], ["M9", 179.688, 15], ["M9", 179.688, 17], ["M9", 179.688, 19], ["M9", 179.688, 21], ["M9", 179.688, 23], ["M9", 179.688, 25],
+  ["M9", 17.188, 59], ["M9", 17.188, 61], ["M9", 17.188, 63], ["M9", 17.188, 65], ["M9", 17.188, 67], ["M9", 17.188, 69], ["M9", 17.188, 71], ["M9", 17.188, 73], ["M9", 17.188, 75],
+  ["M9", 23.438, 59], ["M9", 23.438, 61], ["M9", 23.438, 63], ["M9", 23.438, 65], ["M9", 23.438, 67], ["M9", 23.438, 69], ["M9", 23.438, 71], ["M9", 23.438, 73], ["M9", 23.438, 75],
+  ["M9", 29.688, 59], ["M9", 29.688, 61], ["M9", 29.688, 63], ["M9", 29.688, 65], ["M9", 29.688, 67], ["M9", 29.688, 69], ["M9", 29.688, 71], ["M9", 29.688, 73], ["M9", 29.688, 75],
+  ["M9", 117.188, 59], ["M9", 117.188, 61], ["M9", 117.188, 63], ["M9", 117.188, 65], ["M9", 117.188, 67], ["M9", 117.188, 69], ["M9", 117.188, 71], ["M9", 117.188, 73], ["M9", 117.188, 75],
+  ["M9", 123.438, 59], ["M9", 123.438, 61], ["M9", 123.438, 63], ["M9", 123.438, 65], ["M9", 123.438, 67], ["M9", 123.438, 69], ["M9", 123.438, 71], ["M9", 123.438, 73], ["M9", 123.438, 75],
+  ["M9", 129.688, 59], ["M9", 129.688, 61], ["M9", 129.688, 63], ["M9", 129.688, 65], ["M9", 129.688, 67], ["M9", 129.688, 69], ["M9", 129.688, 71], ["M9", 129.688, 73], ["M9", 129.688, 75],
+  ["M9", 67.188, 109], ["M9", 67.188, 111], ["M9", 67.188, 113], ["M9", 67.188, 115], ["M9", 67.188, 117], ["M9", 67.188, 119], ["M9", 67.188, 121], ["M9", 67.188, 123], ["M9", 67.188, 125],
+  ["M9", 73.438, 109], ["M9", 73.438, 111], ["M9", 73.438, 113], ["M9", 73.438, 115], ["M9", 73.438, 117], ["M9", 73.438, 119], ["M9", 73.438, 121], ["M9", 73.438, 123], ["M9", 73.438, 125],
+  ["M9", 79.688, 109], ["M9", 79.688, 111], ["M9", 79.688, 113], ["M9", 79.688, 115], ["M9", 79.688, 117], ["M9", 79.688, 119], ["M9", 79.688, 121], ["M9", 79.688, 123], ["M9", 79.688, 125],
+  ["M9", 167.188, 109], ["M9", 167.188, 111], ["M9", 167.188, 113], ["M9", 167.188, 115], ["M9", 167.188, 117], ["M9", 167.188, 119], ["M9", 167.188, 121], ["M9", 167.188, 123], ["M9", 167.188, 125],
+  ["M9", 173.438, 109], ["M9", 173.438, 111], ["M9", 173.438, 113], ["M9", 173.438, 115], ["M9", 173.438, 117], ["M9", 173.438, 119], ["M9", 173.438, 121], ["M9", 173.438, 123], ["M9", 173.438, 125],
+  ["M9", 179.688, 109], ["M9", 179.688, 111], ["M9", 179.688, 113], ["M9", 179.688, 115], ["M9", 179.688, 117], ["M9", 179.688, 119], ["M9", 179.688, 121], ["M9", 179.688, 123], ["M9", 179.688, 125],
 ]
 
 # SCAN
