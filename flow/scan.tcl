@@ -197,21 +197,53 @@ proc nearer_end_first {members previous} {
   return $members
 }
 
-proc order_stripe {stripe band} {
+# In a window of several bands each leg takes whole clock groups, arriving group first, and each group is entered
+# at its end nearer the cell before it.
+proc order_groups {members previous} {
+  set order {}
+  set run {}
+  foreach cell [order_leg [nearer_end_first $members $previous] [lindex $previous 3]] {
+    if {[llength $run] && [lindex $cell 3] ne [lindex $run 0 3]} {
+      lappend order {*}[nearer_end_first $run [expr {[llength $order] ? [lindex $order end] : $previous}]]
+      set run {}
+    }
+    lappend run $cell
+  }
+  lappend order {*}[nearer_end_first $run [expr {[llength $order] ? [lindex $order end] : $previous}]]
+  return $order
+}
+
+# The lowest band stays a window of its own, so that both legs keep their ends near the scan pins.
+proc order_stripe {stripe band window} {
   set rows {}
+  set lowest [tcl::mathfunc::min {*}[lmap cell $stripe {expr {[lindex $cell 2] / $band}}]]
   foreach cell $stripe {
-    dict lappend rows [expr {[lindex $cell 2] / $band}] $cell
+    set row [expr {[lindex $cell 2] / $band}]
+    if {$row > $lowest} {
+      set row [expr {$lowest + 1 + ($row - $lowest - 1) / $window}]
+    }
+    dict lappend rows $row $cell
   }
   set up {}
   set down {}
   set odd 0
   foreach row [lsort -integer [dict keys $rows]] {
     set members [lsort -integer -index 1 [dict get $rows $row]]
+    set grouped [expr {$window > 1 && $row > $lowest}]
+    set climbing {}
+    set falling {}
+    if {$grouped} {
+      set ranked [order_leg $members [lindex $up end 3]]
+      set half [expr {([llength $ranked] + 1) / 2}]
+      set climbing [lrange $ranked 0 $half-1]
+      set falling [lrange $ranked $half end]
+      lappend up {*}[order_groups $climbing [lindex $up end]]
+      lappend down [list $grouped $falling]
+      continue
+    }
     if {[llength $members] % 2} {
       set odd [expr {!$odd}]
     }
-    set climbing {}
-    set falling {}
     foreach cell $members {
       if {[llength $climbing] <= [llength $falling] - $odd} {
         lappend climbing $cell
@@ -220,12 +252,17 @@ proc order_stripe {stripe band} {
       }
     }
     lappend up {*}[order_leg [nearer_end_first $climbing [lindex $up end]] [lindex $up end 3]]
-    lappend down $falling
+    lappend down [list $grouped $falling]
   }
   set back {}
   set previous [lindex $up end]
-  foreach falling [lreverse $down] {
-    lappend back {*}[order_leg [nearer_end_first $falling $previous] [lindex $previous 3]]
+  foreach leg [lreverse $down] {
+    lassign $leg grouped falling
+    if {$grouped} {
+      lappend back {*}[order_groups $falling $previous]
+    } else {
+      lappend back {*}[order_leg [nearer_end_first $falling $previous] [lindex $previous 3]]
+    }
     if {[llength $back]} {
       set previous [lindex $back end]
     }
@@ -256,8 +293,43 @@ proc new_cell {master name x y} {
   return $inst
 }
 
+# WINDOW OF EACH CHAIN
+# Synthesis gates groups of as few as eight flops, so a leg that changes group band by band needs a latch every
+# five cells. Each chain therefore takes the window of bands that needs the fewest latches, if its longest link
+# stays within 36 um or within that of the order band by band, whichever is longer.
+set link_limit [expr {36 * $dbu}]
+
+proc order_cost {order chain} {
+  set in_x [[[$::block findBTerm "scan_in\[$chain\]"] getBBox] xMin]
+  set out_x [[[$::block findBTerm "scan_out\[$chain\]"] getBBox] xMin]
+  set points [concat [list [list $in_x [$::core yMin]]] [lmap cell $order {lrange $cell 1 2}] \
+    [list [list $out_x [$::core yMin]]]]
+  set longest 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set longest [expr {max($longest, abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1]))}]
+  }
+  set latches 0
+  foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+    incr latches [expr {[lindex $from 3] ne [lindex $to 3]}]
+  }
+  return [list $latches $longest]
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set order [order_stripe [lindex $stripes $chain] $band]
+  set best {}
+  foreach window {1 2 3 4 6 8} {
+    set order [order_stripe [lindex $stripes $chain] $band $window]
+    lassign [order_cost $order $chain] planned longest
+    if {$window == 1} {
+      set allowed [expr {max($link_limit, $longest)}]
+    }
+    if {$longest <= $allowed && (![llength $best] || $planned < [lindex $best 1])} {
+      set best [list $window $planned $longest $order]
+    }
+  }
+  lassign $best window planned longest order
+  puts [format "Scan chain %d: windows of %d bands, %d lockup latches, longest link %.1f um" $chain $window $planned \
+    [expr {$longest / double($dbu)}]]
 
   set port_net [$block findNet "scan_in\[$chain\]"]
   set pin_x [[[$block findBTerm "scan_in\[$chain\]"] getBBox] xMin]
