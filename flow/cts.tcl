@@ -40,8 +40,10 @@ estimate_parasitics -placement
 # M2 and M3 like signals. In run 11 the builder left gated leaves whose sinks and driver spanned 60 to 108 um; routed,
 # one carried 86 ps of wire delay and 298 ps of slew at TT to its far sinks, where the M5 estimate that built the tree
 # gave 21 ps. Every leaf net that spans more than 40 um with its driver is therefore split: its sinks are halved
-# across the longer side of their box until each group spans at most 30 um, and each group gets a buffer of its own at
-# its centre. The net that fed them then drives only buffers and is routed on the clock layers.
+# across the longer side of their box until each group spans at most 30 um. Where the driver is a buffer, each group
+# gets a copy of it on the same input, so the split adds no level to the balanced tree. In run 12 a buffer added
+# behind each driver put one more level on 44 nets, among them the trunk ahead of the builder's gates, and those
+# sinks ended 52 ps after the mean. Only a clock gate's own leaf still gets a buffer behind the gate.
 set split_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -89,6 +91,7 @@ proc is_leaf {net} {
 
 set split_nets 0
 set split_buffers 0
+set cloned_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0 || ![is_leaf $net]} continue
   set driver ""
@@ -101,6 +104,9 @@ foreach net [$block getNets] {
     }
   }
   if {$driver eq "" || [lindex [pin_span [concat $driver $sinks]] 0] <= 40.0} continue
+  set driver_inst [$driver getInst]
+  set clone [string match BUF* [[$driver_inst getMaster] getName]]
+  set first 1
   foreach group [split_groups $sinks 30.0] {
     set sx 0
     set sy 0
@@ -110,102 +116,40 @@ foreach net [$block getNets] {
       incr sy $y
     }
     set n [llength $group]
-    set buffer [odb::dbInst_create $block $split_master leaf_split_buffer_$split_buffers]
-    $buffer setLocation [expr {$sx / $n - [$split_master getWidth] / 2}] [expr {$sy / $n - [$split_master getHeight] / 2}]
+    set master $split_master
+    if {$clone} {
+      set master [$driver_inst getMaster]
+    }
+    set x [expr {$sx / $n - [$master getWidth] / 2}]
+    set y [expr {$sy / $n - [$master getHeight] / 2}]
+    if {$clone && $first} {
+      $driver_inst setLocation $x $y
+      set first 0
+      continue
+    }
+    set buffer [odb::dbInst_create $block $master leaf_split_buffer_$split_buffers]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set group_net [odb::dbNet_create $block leaf_split_$split_buffers]
     $group_net setSigType CLOCK
     foreach iterm $group {
       $iterm connect $group_net
     }
-    [$buffer findITerm A] connect $net
+    if {$clone} {
+      [$buffer findITerm A] connect [[$driver_inst findITerm A] getNet]
+    } else {
+      [$buffer findITerm A] connect $net
+    }
     [$buffer findITerm Y] connect $group_net
     incr split_buffers
   }
   incr split_nets
+  if {$clone} {
+    incr cloned_nets
+  }
 }
-puts "Leaf split: $split_nets nets, $split_buffers buffers"
+puts "Leaf split: $split_nets nets, $cloned_nets of them by copies of their driver, $split_buffers buffers"
 detailed_placement
-estimate_parasitics -placement
-
-# MACROS ON THE REGISTER TREE
-# Each macro gets a buffer of its own, placed at the driver of the tree net that should clock it closest to 60 ps
-# ahead of the flops' mean at SS. That meets the macros' 50 ps hold without delay chains and gives the read path the
-# same time. Only nets that no clock gate stops and that drive no register are candidates, within 80 um of the
-# macro's clock pin, so the long wire lies on the clock layers. The buffer, a BUFx16f, stands at the macro's clock
-# pins, whose 25 fF each gave 290 ps of slew at TT behind run 11's BUFx4f 48 um away. The buffer and its wire are
-# taken as 45 ps and 0.1 ps per um, and the clock report gives the offsets reached.
-proc ungated {inst} {
-  while 1 {
-    set net [[$inst findITerm A] getNet]
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "clk"} {
-        return 1
-      }
-    }
-    set inst ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set inst [$iterm getInst]
-      }
-    }
-    if {$inst eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
-      return 0
-    }
-  }
-}
-
-set dbu [$block getDbUnitsPerMicron]
-set target [expr {[mean_clock_arrival clk slow] - 60.0}]
-set drivers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} || ![ungated $inst]} continue
-  set output [$inst findITerm Y]
-  if {[is_leaf [$output getNet]]} continue
-  set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin [$inst getName]/Y] vertices] 0] rise 1]
-  if {![dict exists $arrival clk slow]} continue
-  lassign [$output getAvgXY] ok x y
-  lappend drivers [list [$output getNet] $x $y [sta::time_sta_ui [dict get $arrival clk slow]]]
-}
-
-set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set index 0
-dict for {inst iterms} $macro_pins {
-  set pin_x 0
-  set pin_y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] ok x y
-    incr pin_x $x
-    incr pin_y $y
-  }
-  set pin_x [expr {$pin_x / [llength $iterms]}]
-  set pin_y [expr {$pin_y / [llength $iterms]}]
-  set best ""
-  foreach driver $drivers {
-    lassign $driver net x y arrival
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    if {$distance > 80.0} continue
-    set error [expr {abs($arrival + 45.0 + 0.1 * $distance - $target)}]
-    if {$best eq "" || $error < [lindex $best 0]} {
-      set best [list $error $net $x $y]
-    }
-  }
-  if {$best eq ""} {
-    error "no ungated tree net within 80 um of [$inst getName]"
-  }
-  lassign $best error net x y
-  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  set macro_net [odb::dbNet_create $block macro_clock_$index]
-  $macro_net setSigType CLOCK
-  [$buffer findITerm Y] connect $macro_net
-  foreach iterm $iterms {
-    $iterm connect $macro_net
-  }
-  incr index
-}
 estimate_parasitics -placement
 
 # CONSTRAINTS AFTER THE TREE
@@ -240,83 +184,265 @@ proc clock_report {path} {
   close $out
 }
 
-# SKEW TRIM
-# The builder balances each gate's branch and the register tree coarsely, and lockup latches count on the falling
-# edge, which comes up to 15 ps after the rising one at the far leaves. A leaf whose sinks come more than 40 ps after
-# the registers' mean at SS takes its buffer's input one level further up the tree, or, where that level is a clock
-# gate's output, which a second load would slow down, the gate is upsized. Then, in up to two rounds, every leaf that
-# starts more than 75 ps before the latest sink gets one more buffer ahead of its sinks.
-proc leaf_arrivals {} {
-  lassign [::clock_arrival::measure clk] name pins means
-  set leaves {}
-  dict for {pin corners} $pins {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    dict lappend leaves [$net getName] [sta::time_sta_ui [dict get $corners slow]]
+# REGISTER TREE DELAY
+# The builder delays the register tree by a chain of buffers at its root, to match its macro tree, which carries the
+# clock gates. On run 12's placement, with the long leaves split, the flops behind the gates then came out about 80 ps
+# ahead of the others at SS, more than two rounds of trim buffers make up. The chain therefore loses one buffer for
+# every 21 ps by which the median arrival of the ungated flops exceeds that of the gated ones, beyond 10 ps.
+source [file join [file dirname [info script]] clock_trim.tcl]
+
+proc gated_leaf {net} {
+  set inst [[driver_of $net] getInst]
+  while {[string match BUF* [[$inst getMaster] getName]]} {
+    set input [[$inst findITerm A] getNet]
+    if {[llength [$input getBTerms]] > 0} {
+      return 0
+    }
+    set inst [[driver_of $input] getInst]
   }
-  return [list $leaves [sta::time_sta_ui [dict get $means slow]]]
+  return 1
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+lassign [leaf_arrivals] leaves mean
+set gated {}
+set ungated {}
+dict for {name times} $leaves {
+  if {[gated_leaf [$block findNet $name]]} {
+    lappend gated {*}$times
+  } else {
+    lappend ungated {*}$times
+  }
+}
+set excess [expr {[median $ungated] - [median $gated]}]
+set remove [expr {max(0, int(($excess - 10.0) / 21.0))}]
+set removed 0
+set input [[[$block findInst clkbuf_regs_0_clk] findITerm A] getNet]
+while {$removed < $remove} {
+  set driver [driver_of $input]
+  if {$driver eq "" || ![string match delaybuf_* [[$driver getInst] getName]] || [llength [$input getITerms]] != 2} {
+    break
+  }
+  set chain_buffer [$driver getInst]
+  set upstream [[$chain_buffer findITerm A] getNet]
+  foreach iterm [$input getITerms] {
+    if {$iterm ne $driver} {
+      $iterm connect $upstream
     }
   }
-  return ""
+  odb::dbInst_destroy $chain_buffer
+  odb::dbNet_destroy $input
+  set input $upstream
+  incr removed
 }
-
-set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
-lassign [leaf_arrivals] leaves mean
-dict for {name times} $leaves {
-  set latest [tcl::mathfunc::max {*}$times]
-  if {$latest <= $mean + 40.0} continue
-  set leaf_buffer [[driver_of [$block findNet $name]] getInst]
-  set parent [driver_of [[$leaf_buffer findITerm A] getNet]]
-  if {$parent eq "" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
-    puts [format "Skew trim: %s at %.1f ps has no buffer above it" $name $latest]
-    continue
-  }
-  set above [driver_of [[[$parent getInst] findITerm A] getNet]]
-  if {$above ne "" && [string match ICGx1_* [[[$above getInst] getMaster] getName]]} {
-    [$above getInst] swapMaster $gate_master
-    puts [format "Skew trim: %s at %.1f ps, %s upsized" $name $latest [[$above getInst] getName]]
-  } elseif {$above ne "" && [string match BUF* [[[$above getInst] getMaster] getName]]} {
-    [$leaf_buffer findITerm A] connect [[[$parent getInst] findITerm A] getNet]
-    puts [format "Skew trim: %s at %.1f ps, input moved above %s" $name $latest [[$parent getInst] getName]]
-  }
-}
-detailed_placement
+puts [format "Register tree delay: ungated flops %.1f ps after the gated ones at the median, %d of the root chain's buffers removed" \
+  $excess $removed]
 estimate_parasitics -placement
 
-set trim_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set trimmed 0
+# SKEW TRIM
+# The builder balances each gate's branch and the register tree coarsely, and lockup latches count on the falling
+# edge, which comes up to 15 ps after the rising one at the far leaves. Leaves more than 40 ps after the registers'
+# mean at SS move up a level, and leaves that start more than 75 ps before the latest sink get a buffer, in up to two
+# rounds. The route stage trims again on global-route parasitics, which track the extracted arrivals far better.
+trim_late 40.0
+remove_idle_buffers
+detailed_placement
+estimate_parasitics -placement
 for {set round 0} {$round < 2} {incr round} {
-  lassign [leaf_arrivals] leaves mean
-  set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
-  dict for {name times} $leaves {
-    set earliest [tcl::mathfunc::min {*}$times]
-    if {$earliest >= $latest - 75.0} continue
-    set net [$block findNet $name]
-    set driver [driver_of $net]
-    lassign [$driver getAvgXY] ok x y
-    set buffer [odb::dbInst_create $block $trim_master skew_trim_buffer_$trimmed]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set sink_net [odb::dbNet_create $block skew_trim_$trimmed]
-    $sink_net setSigType CLOCK
-    foreach iterm [$net getITerms] {
-      if {$iterm ne $driver} {
-        $iterm connect $sink_net
-      }
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $sink_net
-    puts [format "Skew trim: %s at %.1f ps, %.1f ps before the latest, buffer added" $name $earliest \
-      [expr {$latest - $earliest}]]
-    incr trimmed
-  }
+  trim_early 75.0 skew_trim
   detailed_placement
   estimate_parasitics -placement
+}
+
+# MACROS ON THE REGISTER TREE
+# Each macro gets a buffer of its own, fed from the driver of the tree net that should clock it closest to 60 ps ahead
+# of the flops' mean at SS. That meets the macros' 50 ps hold without delay chains and gives the read path the same
+# time. Only nets that no clock gate stops and that drive no register are candidates, so the long wire lies on the
+# clock layers. The buffer, a BUFx16f, stands at the macro's clock pins, whose 25 fF each gave 290 ps of slew at TT
+# behind run 11's BUFx4f 48 um away. In run 12 a reach of 80 um left banks 2 and 3 on late nets (-19 and +26 ps),
+# so the reach is 150 um.
+proc ungated {inst} {
+  while 1 {
+    set net [[$inst findITerm A] getNet]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk"} {
+        return 1
+      }
+    }
+    set inst ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+}
+
+proc arrival_at {pin} {
+  set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise 1]
+  if {![dict exists $arrival clk slow]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $arrival clk slow]]
+}
+
+set macro_target 60.0
+set macro_tolerance 15.0
+set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set macro_buffers {}
+set index 0
+dict for {inst iterms} $macro_pins {
+  set pin_x 0
+  set pin_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    incr pin_x $x
+    incr pin_y $y
+  }
+  set pin_x [expr {$pin_x / [llength $iterms]}]
+  set pin_y [expr {$pin_y / [llength $iterms]}]
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set macro_net [odb::dbNet_create $block macro_clock_$index]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm Y] connect $macro_net
+  foreach iterm $iterms {
+    $iterm connect $macro_net
+  }
+  dict set macro_buffers $inst $buffer
+  incr index
+}
+
+# The buffer and its wire are taken as 40 ps and 0.39 ps per um, as fitted on run 12's placement. The estimate then
+# decides: the macro furthest from its target tries the two nets that its own error predicts best, and keeps one only
+# if the worst offset of all macros improves, since a net's extra load moves every macro and register behind it. On
+# run 12's placement ten such steps took the worst miss from 21.3 to 14.3 ps.
+proc macro_offsets {} {
+  set mean [mean_clock_arrival clk slow]
+  set offsets {}
+  dict for {inst iterms} $::macro_pins {
+    set name [$inst getName]/[[[lindex $iterms 0] getMTerm] getName]
+    dict set offsets $inst [expr {[arrival_at $name] - $mean}]
+  }
+  return $offsets
+}
+
+proc worst_miss {offsets} {
+  set worst 0.0
+  dict for {inst offset} $offsets {
+    set worst [expr {max($worst, abs($offset + $::macro_target))}]
+  }
+  return $worst
+}
+
+# A clock arrival at a buffer pin is read only from timing that a register query has brought up to date.
+proc tree_drivers {} {
+  mean_clock_arrival clk slow
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match macro_clock_buffer_* [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ni {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} || ![ungated $inst]} continue
+    set output [$inst findITerm Y]
+    if {[is_leaf [$output getNet]]} continue
+    set arrival [arrival_at [$inst getName]/Y]
+    if {$arrival eq ""} continue
+    lassign [$output getAvgXY] ok x y
+    dict set drivers [$output getNet] [list $x $y $arrival]
+  }
+  return $drivers
+}
+
+proc ranked_nets {buffer drivers goal bias} {
+  lassign [[$buffer findITerm Y] getAvgXY] ok pin_x pin_y
+  set ranked {}
+  dict for {net place} $drivers {
+    lassign $place x y arrival
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]
+    if {$distance > 150.0} continue
+    lappend ranked [list [expr {abs($arrival + 40.0 + 0.39 * $distance + $bias - $goal)}] $net $distance $arrival]
+  }
+  return [lsort -real -index 0 $ranked]
+}
+
+set drivers [tree_drivers]
+set goal [expr {[mean_clock_arrival clk slow] - $macro_target}]
+dict for {inst buffer} $macro_buffers {
+  set best [lindex [ranked_nets $buffer $drivers $goal 0.0] 0]
+  if {$best eq ""} {
+    error "no ungated tree net within 150 um of [$inst getName]"
+  }
+  [$buffer findITerm A] connect [lindex $best 1]
+}
+estimate_parasitics -placement
+
+set stuck {}
+for {set step 0} {$step < 10} {incr step} {
+  set offsets [macro_offsets]
+  set worst [worst_miss $offsets]
+  set inst ""
+  set error 0.0
+  dict for {candidate offset} $offsets {
+    if {$candidate in $stuck} continue
+    if {abs($offset + $macro_target) > abs($error)} {
+      set inst $candidate
+      set error [expr {$offset + $macro_target}]
+    }
+  }
+  if {$worst <= 8.0 || $inst eq ""} break
+  set buffer [dict get $macro_buffers $inst]
+  set current [[$buffer findITerm A] getNet]
+  set drivers [tree_drivers]
+  set goal [expr {[mean_clock_arrival clk slow] - $macro_target}]
+  # The current net's error, measured less modelled, is carried over to the other nets.
+  lassign [dict get $drivers $current] x y arrival
+  lassign [[$buffer findITerm Y] getAvgXY] ok pin_x pin_y
+  set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+  set bias [expr {$goal + $error - ($arrival + 40.0 + 0.39 * $distance)}]
+  set kept 0
+  foreach choice [lrange [lsearch -all -inline -not -index 1 [ranked_nets $buffer $drivers $goal $bias] $current] 0 1] {
+    [$buffer findITerm A] connect [lindex $choice 1]
+    estimate_parasitics -placement
+    set trial [worst_miss [macro_offsets]]
+    if {$trial < $worst} {
+      puts [format "Macro clock: %s moved to %s, worst miss %.1f to %.1f ps" [$inst getName] \
+        [[lindex $choice 1] getName] $worst $trial]
+      set kept 1
+      break
+    }
+    [$buffer findITerm A] connect $current
+    estimate_parasitics -placement
+  }
+  if {!$kept} {
+    lappend stuck $inst
+  }
+}
+# A macro still more than 8 ps off its target takes a smaller buffer if it is early, or a larger one if it is late.
+set early_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set late_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set sized 0
+dict for {inst offset} [macro_offsets] {
+  set error [expr {$offset + $macro_target}]
+  if {$error < -8.0} {
+    [dict get $macro_buffers $inst] swapMaster $early_master
+    incr sized
+  } elseif {$error > 8.0} {
+    [dict get $macro_buffers $inst] swapMaster $late_master
+    incr sized
+  }
+}
+if {$sized} {
+  estimate_parasitics -placement
+}
+dict for {inst offset} [macro_offsets] {
+  puts [format "Macro clock: %s at %.1f ps from the register mean" [$inst getName] $offset]
 }
 
 # TIMING REPAIR
@@ -354,3 +480,20 @@ foreach inst [$block getInsts] {
   }
 }
 puts [format "Hold buffers %.1f um2, %.2f%% of %.1f um2 of cells" $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
+
+# MACRO CLOCK TARGET
+# Every macro clock pin must stand 60 +/- 15 ps ahead of the registers' mean at SS.
+set mean [mean_clock_arrival clk slow]
+set misses {}
+dict for {inst iterms} $macro_pins {
+  foreach iterm $iterms {
+    set name [$inst getName]/[[$iterm getMTerm] getName]
+    set offset [expr {[arrival_at $name] - $mean}]
+    if {abs($offset + $macro_target) > $macro_tolerance} {
+      lappend misses [format "%s %.1f ps" $name $offset]
+    }
+  }
+}
+if {$misses ne {}} {
+  error "macro clock pins outside 60 +/- 15 ps ahead of the register mean at SS: [join $misses {, }]"
+}

@@ -14,6 +14,27 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/5_conges
 estimate_parasitics -global_routing
 puts [format "Global route: setup %.1f ps" [worst_slack -max]]
 
+# SKEW TRIM ON ROUTED ESTIMATES
+# The tree is built on M5's resistance, while the router lays leaf nets on M2 and M3. In run 12 the extracted
+# arrivals left the tree's estimate by -36 to +37 ps a flop, and the global route's by +17 to +54 ps, so the leaves
+# are trimmed again here, on the wires that they get.
+source [file join [file dirname [info script]] clock_trim.tcl]
+report_skew "Global route"
+global_route -start_incremental
+trim_late 35.0
+remove_idle_buffers
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+for {set round 0} {$round < 2} {incr round} {
+  global_route -start_incremental
+  trim_early 60.0 route_trim
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+report_skew "Global route, trimmed"
+
 # REPAIR ON ROUTED ESTIMATES
 # Hold is repaired with the FF sign-off's early macro derate and the delay cells freed, as after the tree.
 # Setup is repaired with 20 ps of margin: in run 11 the worst path lost 48 ps from here to the detailed route, most of
@@ -29,6 +50,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
 estimate_parasitics -global_routing
+report_skew "Global route, repaired"
 report_worst_slack -max > $reports/5_grt_slack.rpt
 report_tns >> $reports/5_grt_slack.rpt
 report_worst_slack -min >> $reports/5_grt_slack.rpt
