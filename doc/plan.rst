@@ -102,16 +102,61 @@ The first estimate was 6,500 um2 of standard cells (8,000 flops at 0.36 um2 and 
 - The south band under the macro row runs the full die width (about 201 x 50 um) and holds the lanes, lane 0 west and lane 1 east. Each lane's register-file pair stands flush with the south edge with pins toward its lane.
 - The voxel bus crosses the die on M6, the horizontal layer over the macro row (the macros block M1 to M4, and M5 and M7 are vertical).
 - The TAP, ``mbist_ctrl`` and ``test_ctrl`` sit near the south centre. Scan pins are spread along the south edge, one pair per 12.5 um.
-- Signals use M1 to M7. The mesh that carries current across the block is on M8 (horizontal) and M9 (vertical), fed by bumps every 50 um for each rail. Below it there are only the M1/M2 rails, M5 straps that tie the rails and the macros' M4 supply pins, and via stacks from M5 to M8.
-- ``clk`` enters at the south centre. The tree clocks the macros about 60 ps ahead of the flops, through a BUFx16f at each macro's clock pins, which meets the macros' 50 ps hold without delay chains. Skew is measured over flops. The router lays clock leaves, the nets with register clock pins, on M2 and M3 like signals, so no leaf spans more than 40 um with its driver: longer ones are split into groups of at most 30 um, each behind a buffer of its own.
+- Signals use M1 to M7. The mesh that carries current across the block is on M8 (horizontal) and M9 (vertical), fed from the chip's bumps (see Power grid below). Below it there are only the M1/M2 rails, M5 straps that tie the rails and the macros' M4 supply pins, and via stacks from M5 to M8.
+- ``clk`` enters at the south centre. The tree clocks the macros about 60 ps ahead of the flops, through a buffer at each macro's clock pins, which meets the macros' 50 ps hold without delay chains. Each macro clock pin has a target of 60 +/- 15 ps ahead of the registers' mean at SS, and the clock stage fails when one misses it. Skew is measured over flops.
+- The router lays clock leaves, the nets with register clock pins, on M2 and M3 like signals, and it has no per-net layer rule to lift them onto the clock layers. So no leaf spans more than 40 um with its driver: longer ones are split into groups of at most 30 um, each driven by a copy of the leaf's own buffer, which keeps the tree's depth. The leaves are trimmed on the tree's estimate and again on global-route parasitics, which follow the extracted arrivals far more closely (run 12: within a spread of 37 ps against 73 ps).
+
+Power grid
+----------
+
+The block is fed from the chip's bump array at 50 um pitch, with VDD and VSS alternating as a checkerboard, so that the nearest bumps of the two rails are 50 um apart and each rail has six bumps over the die. The phase puts a bump of each rail 17 um from the south edge, over the lanes and their register files, which draw most of the current. Each bump lands on a 16 um pad that joins the M9 straps of its own rail. The map is in ``flow/bumps.tcl``, and the sign-off configuration's sources are written from it.
+
+============ ========== ========== =========== ===========
+Row (y, um)  x = 25 um  x = 75 um  x = 125 um  x = 175 um
+============ ========== ========== =========== ===========
+117          VDD        VSS        VDD         VSS
+67           VSS        VDD        VSS         VDD
+17           VDD        VSS        VDD         VSS
+============ ========== ========== =========== ===========
+
+M8 and M9 carry no signal, so their straps are as wide as the kit allows (2 um) and as close as its spacing allows beside a strap wider than 1 um (1 um).
+
+================ ============ ========================= =====================================================================
+Layer            Width (um)   Pitch a rail (um)         Notes
+================ ============ ========================= =====================================================================
+M9 (vertical)    2.0          6.25                      rails alternate every 3.125 um, three straps of a rail under each pad
+M8 (horizontal)  1.6          5.4                       rails alternate every 2.7 um, half run 12's pitch
+M5 (vertical)    0.12         5.4 (2.7 over macros)     ties the rails and the macros' M4 pins
+M5 to M8 stacks  0.12 x 0.52  at every crossing         seven rows of cuts, since the M6 pad may not exceed 0.64 um
+M1, M2 rails     0.018        0.27                      follow the rows
+================ ============ ========================= =====================================================================
+
+The drop is shared out as below, at the worst point, a lane's register file near the south edge. The shares of run 12's grid were found by setting the resistance of each group of layers to next to nothing in turn, from the bumps down, in ``scripts/ir_grid.tcl``, which repeats sign-off's 21.4 and 50.9 mV on run 12's layout. The same script gave the new grid's shares on run 12's layout, with the power of run 12's sign-off.
+
+========================== ====== ========================== ==========================
+Share                      Budget Run 12 grid, VDD / VSS     New grid, VDD / VSS
+========================== ====== ========================== ==========================
+bump pad and M9            6.0    1.5 / 31.4                 5.4 / 3.8
+M8                         2.0    10.0 / 9.7                 1.5 / 1.5
+M8 to M5 via stacks        3.5    6.1 / 6.3                  3.1 / 2.7
+M5                         1.0    2.6 / 2.2                  0.9 / 0.7
+macro pins (M4 and V4)     1.5    1.1 / 1.1                  1.1 / 1.2
+total (mV)                 14.0   21.4 / 50.9                11.9 / 9.8
+========================== ====== ========================== ==========================
+
+- Run 12's VSS had no bump south of y = 34 um, so its feed share was 31.4 mV. The new map has a bump of each rail over the south band.
+- Halving M8's pitch doubles the via stacks, which cut both the M8 and the stack shares by about half.
+- A cell far from a macro draws its current through the rails, whose share stays under 1 mV. The exception is the first row above a register file's halo, where the M5 straps stop 0.56 um short of the row's lower rail. That rail then carries its current about 10 um to the nearest via, a share of 6.7 mV, but the feed shares there are small, and the total was 11.9 mV on VSS. The 2.8 mV left under 16.8 mV covers such points and the change in power from one layout to the next.
 
 Budgets
 -------
 
-- Step loop at SS: 1.176 ns less 35 ps of uncertainty and 5% derate leaves about 1.08 ns a stage. S4 is the widest: about 330 ps of macro output (the typical view derated by 1.5) less the 60 ps early macro clock, 150 ps of crossbar and wire, and 260 ps of interval test and setup, about 750 ps with derate. These figures rest on the macros' typical view and are estimates.
+- Step loop at SS: 1.176 ns less 35 ps of uncertainty and 5% derate leaves about 1.08 ns a stage before the clock is counted. Launch and capture of a step-loop path share only the clock port, since the register tree and the lanes' gated trees part at the root, so the skew between them and the 5% derate on both latencies come off as well. With skew up to 80 ps and about 35 ps of derate on 0.35 ns latencies, a stage has about 0.97 ns of data path at SS.
+- S4 is the widest macro stage: about 330 ps of macro output (the typical view derated by 1.5) less the 60 ps early macro clock, 150 ps of crossbar and wire, and 260 ps of interval test and setup, about 750 ps with derate. These figures rest on the macros' typical view and are estimates.
+- The return select is the tightest path without a macro. In run 12 it went from ``u_store.source_s4[3]`` to lane 1's ``s5_occupied[7]`` and met setup by 3.0 ps: clock to output 73 ps, the select's fanout and decode (a BUFx3 to 16 loads, a NAND2 to 11 loads with 230 ps of slew, an AND2 and a BUFx3) 500 ps, the occupancy merge (seven cells) 470 ps, setup 31 ps and uncertainty 35 ps. Its capture clock came 65 ps before its launch clock, 30 ps of skew between the two trees and 35 ps of derate. The decode and fanout take half the stage, so if setup fails there after a layout change, the select register is duplicated near each lane's return multiplexers.
 - Pass-through: input register, min-max tree, brick combine, output register, four cycles.
 - Builder: one beat a cycle, so a volume takes 2,097,152 cycles plus the final group writes.
-- IR drop: 3% at 1.25 times peak is 2.4% at the peak that the workload gives, since static drop is linear in current.
+- IR drop: 3% at 1.25 times peak is 2.4% at the peak that the workload gives, since static drop is linear in current. That is 16.8 mV at 0.7 V, shared out in the power grid section above.
 - Records: a dense volume gives about 0.38 records a visit, so two lanes offer about 0.76 records a cycle to ``seg_out``, which takes one.
 - Scan: about 8,000 flops in 16 chains gives chains of about 500.
 

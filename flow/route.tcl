@@ -17,18 +17,19 @@ puts [format "Global route: setup %.1f ps" [worst_slack -max]]
 # SKEW TRIM ON ROUTED ESTIMATES
 # The tree is built on M5's resistance, while the router lays leaf nets on M2 and M3. In run 12 the extracted
 # arrivals left the tree's estimate by -36 to +37 ps a flop, and the global route's by +17 to +54 ps, so the leaves
-# are trimmed again here, on the wires that they get.
+# are trimmed again here, on the wires that they get. On an earlier tree of run 12's placement, two rounds at 60 ps
+# took the skew at global route from 106.6 to 68.6 ps.
 source [file join [file dirname [info script]] clock_trim.tcl]
 report_skew "Global route"
 global_route -start_incremental
-trim_late 35.0
+trim_late 30.0
 remove_idle_buffers
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
   global_route -start_incremental
-  trim_early 60.0 route_trim
+  trim_early 55.0 route_trim
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
