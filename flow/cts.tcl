@@ -323,8 +323,9 @@ dict for {inst iterms} $macro_pins {
 
 # The buffer and its wire are taken as 40 ps and 0.39 ps per um, as fitted on run 12's placement. The estimate then
 # decides: the macro furthest from its target tries the two nets that its own error predicts best, and keeps one only
-# if the worst offset of all macros improves, since a net's extra load moves every macro and register behind it. On
-# run 12's placement ten such steps took the worst miss from 21.3 to 14.3 ps.
+# if the worst offset of all macros improves, or if the sum of their squares improves with the worst no more than
+# 0.5 ps later, since a net's extra load moves every macro and register behind it. On run 12's placement ten steps
+# took the worst miss from 21.3 to 14.3 ps. Resizing the macro buffers moved the pins the wrong way (run 13).
 proc macro_offsets {} {
   set mean [mean_clock_arrival clk slow]
   set offsets {}
@@ -341,6 +342,14 @@ proc worst_miss {offsets} {
     set worst [expr {max($worst, abs($offset + $::macro_target))}]
   }
   return $worst
+}
+
+proc square_sum {offsets} {
+  set sum 0.0
+  dict for {inst offset} $offsets {
+    set sum [expr {$sum + ($offset + $::macro_target) ** 2}]
+  }
+  return $sum
 }
 
 # A clock arrival at a buffer pin is read only from timing that a register query has brought up to date.
@@ -407,11 +416,13 @@ for {set step 0} {$step < 10} {incr step} {
   set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
   set bias [expr {$goal + $error - ($arrival + 40.0 + 0.39 * $distance)}]
   set kept 0
+  set spread [square_sum $offsets]
   foreach choice [lrange [lsearch -all -inline -not -index 1 [ranked_nets $buffer $drivers $goal $bias] $current] 0 1] {
     [$buffer findITerm A] connect [lindex $choice 1]
     estimate_parasitics -placement
-    set trial [worst_miss [macro_offsets]]
-    if {$trial < $worst} {
+    set trial_offsets [macro_offsets]
+    set trial [worst_miss $trial_offsets]
+    if {$trial < $worst || ($trial <= $worst + 0.5 && [square_sum $trial_offsets] < $spread)} {
       puts [format "Macro clock: %s moved to %s, worst miss %.1f to %.1f ps" [$inst getName] \
         [[lindex $choice 1] getName] $worst $trial]
       set kept 1
@@ -423,23 +434,6 @@ for {set step 0} {$step < 10} {incr step} {
   if {!$kept} {
     lappend stuck $inst
   }
-}
-# A macro still more than 8 ps off its target takes a smaller buffer if it is early, or a larger one if it is late.
-set early_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set late_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set sized 0
-dict for {inst offset} [macro_offsets] {
-  set error [expr {$offset + $macro_target}]
-  if {$error < -8.0} {
-    [dict get $macro_buffers $inst] swapMaster $early_master
-    incr sized
-  } elseif {$error > 8.0} {
-    [dict get $macro_buffers $inst] swapMaster $late_master
-    incr sized
-  }
-}
-if {$sized} {
-  estimate_parasitics -placement
 }
 dict for {inst offset} [macro_offsets] {
   puts [format "Macro clock: %s at %.1f ps from the register mean" [$inst getName] $offset]
