@@ -102,23 +102,55 @@ $(call stamp,final,$(FINAL_KEY)): $(call stamp,eco,$(ECO_KEY))
 # the slow corner's clock-to-output.
 VIEW_CORNERS := slow typical fast
 MODES := func shift capture mbist
-.PHONY: gds lef lib netlist spef sdc views
+VIEWS := $(FLOW_BUILD)/final
+VIEW_BUMPS ?= flow/bumps.tcl
+.PHONY: gds lef lib netlist spef sdc stil svf views
 
-gds netlist spef: final
-lef: $(FLOW_BUILD)/final/rhea_ess.lef
-lib: $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/final/rhea_ess_$(corner).lib)
-sdc: $(foreach mode,$(MODES),$(FLOW_BUILD)/final/rhea_ess_$(mode).sdc)
-views: gds lef lib netlist spef sdc
+gds: $(VIEWS)/rhea_ess.gds
+netlist: $(VIEWS)/rhea_ess.v
+lef: $(VIEWS)/rhea_ess.lef
+lib: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/rhea_ess_$(corner).lib)
+spef: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/rhea_ess_$(corner).spef)
+sdc: $(foreach mode,$(MODES),$(VIEWS)/rhea_ess_$(mode).sdc)
+stil: $(VIEWS)/rhea_ess.stil
+svf: $(VIEWS)/rhea_ess_mbist.svf
+views: gds lef lib netlist spef sdc stil svf
 
-$(FLOW_BUILD)/final/rhea_ess.lef: $(call stamp,final,$(FINAL_KEY)) flow/abstract.tcl
-	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_abstract.log
+# The GDS and SPEF are copies of the final stage's own files under their hand-off names. The kit has one set of
+# extraction rules, so the SPEF of each corner is a link to the one extraction.
+$(VIEWS)/rhea_ess.gds: $(call stamp,final,$(FINAL_KEY))
+	cp -f $(VIEWS)/6_final.gds $@
+
+$(VIEWS)/rhea_ess.v: $(call stamp,final,$(FINAL_KEY)) flow/netlist_view.tcl
+	$(OPENROAD) flow/netlist_view.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_netlist.log
+
+$(VIEWS)/rhea_ess.spef: $(call stamp,final,$(FINAL_KEY))
+	cp -f $(VIEWS)/6_final.spef $@
+
+$(VIEWS)/rhea_ess_%.spef: $(VIEWS)/rhea_ess.spef
+	ln -sf rhea_ess.spef $@
+
+# The supply pins are the M9 straps under the chip's bump pads. A pad with no strap of its rail stops the abstract.
+$(VIEWS)/rhea_ess.lef: $(call stamp,final,$(FINAL_KEY)) flow/abstract.tcl flow/settings.tcl $(VIEW_BUMPS)
+	VIEW_BUMPS=$(VIEW_BUMPS) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_abstract.log
 
 # Each mode is read in a session of its own, since one SDC's case analysis would stay in force for the next.
-$(FLOW_BUILD)/final/rhea_ess_%.sdc: $(call stamp,final,$(FINAL_KEY)) flow/mode_sdc.tcl constraints/%.sdc
+$(VIEWS)/rhea_ess_%.sdc: $(call stamp,final,$(FINAL_KEY)) flow/mode_sdc.tcl constraints/%.sdc constraints/clocks.sdc \
+  constraints/ports.sdc
 	VIEW_MODE=$* $(OPENROAD) flow/mode_sdc.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_sdc_$*.log
 
-$(FLOW_BUILD)/final/rhea_ess_%.lib: $(call stamp,final,$(FINAL_KEY)) flow/timing_view.tcl
+$(VIEWS)/rhea_ess_%.lib: $(call stamp,final,$(FINAL_KEY)) $(VIEWS)/rhea_ess_%.spef flow/timing_view.tcl \
+  constraints/func.sdc constraints/clocks.sdc constraints/ports.sdc
 	VIEW_CORNER=$* $(OPENROAD) flow/timing_view.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_view_$*.log
+
+# TEST PROTOCOLS
+# The scan protocol is written from the final stage's scan chain report, and the MBIST protocol counts the macros
+# of the final netlist.
+$(VIEWS)/rhea_ess.stil: $(call stamp,final,$(FINAL_KEY)) scripts/write_stil.py
+	python3 scripts/write_stil.py $(VIEWS)/scan_chains.tsv $(VIEWS)/6_final.v $@
+
+$(VIEWS)/rhea_ess_mbist.svf: $(call stamp,final,$(FINAL_KEY)) scripts/write_svf.py
+	python3 scripts/write_svf.py $(VIEWS)/6_final.v $@
 
 # LAYOUT PICTURE
 # runs/layout.png is made from the final database by this target.

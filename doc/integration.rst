@@ -1,32 +1,140 @@
 Integration notes
 =================
 
-Rhea-ESS is delivered as one hardened block with its GDS, LEF abstract, Liberty timing models for the slow, typical and fast corners, the final netlist, SPEF and the SDC of each mode. The block has one supply pair (VDD, VSS), fed from the chip's bump mesh on M9 and M8.
+Rhea-ESS is delivered as one hardened block with its GDS, LEF abstract, Liberty timing models for the slow, typical and fast corners, the final netlist, the SPEF of each corner and the SDC of each mode. The block has one supply pair (VDD, VSS), fed from the chip's bump mesh on M9 and M8.
 
 Connection
 ----------
 
-- ``clk`` and ``rst_n`` enter at the south centre. ``clk`` must come from the chip's clock tree with the insertion delay given in the Liberty model. ``rst_n`` may be asynchronous. Hold it low for at least four ``clk`` cycles.
+- ``clk`` and ``rst_n`` enter at the south centre. ``clk`` must come from the chip's clock tree with the insertion delay given in the Liberty model (see Clock below). ``rst_n`` may be asynchronous.
 - The voxel input and the ray input are on the west edge and are budgeted at 590 ps and 470 ps of the 1.176 ns period outside the block. The voxel output and the segment output are on the east edge and are budgeted at 530 ps and 470 ps outside. ``ray_in_ready`` and ``seg_out_ready`` have the budget of their interface.
 - The TAP pins join the chip's boundary-scan chain. ``tdo`` changes on the falling edge of ``tck`` and ``tdo_en`` marks when it drives. TAP pins are budgeted at 8 ns against ``tck``.
 - Scan pins are on the south edge, one ``scan_in``/``scan_out`` pair per 12.5 um, and are budgeted at 4 ns of the 10 ns shift period on each side.
 
+Views
+-----
+
+``make views`` writes every view from the final database into the ``final`` folder of the flow build. The views are generated and are not kept in the repository.
+
+======================== ======================================================================
+File                     Content
+======================== ======================================================================
+``rhea_ess.gds``         layout, with empty cells for the SRAM and register-file macros
+``rhea_ess.lef``         abstract with signal pins, supply pins on M9 and obstructions
+``rhea_ess_slow.lib``    timing model of the functional mode at SS (0.63 V, 100 C)
+``rhea_ess_typical.lib`` the same at TT (0.70 V, 25 C)
+``rhea_ess_fast.lib``    the same at FF (0.77 V, 0 C)
+``rhea_ess.v``           netlist without fillers, taps and decaps
+``rhea_ess.spef``        parasitics of the final layout
+``rhea_ess_slow.spef``   link to ``rhea_ess.spef``, as are the typical and fast ones
+``rhea_ess_func.sdc``    constraints of the func mode, and likewise of shift, capture and mbist
+======================== ======================================================================
+
+- The macros have no layout in the kit, so their cells in the GDS are empty and must be replaced by the memories' own layout.
+- The abstract's signal pins are the database's pin shapes. The supply pins are the parts of the M9 straps that lie under a bump pad of their own rail, taken from the grid's wires and the bump map of these notes. M1 to M8 are obstructed over the whole die, and the rest of the M9 strap metal is an obstruction too. A pad with no strap of its rail under it stops ``make views``.
+- Each timing model is written in an OpenROAD session that holds only its own corner's libraries, since with several corners loaded the fast model takes the slow clock-to-output. The SDC's driving cells are left out of that session, because ``write_timing_model`` would add the clock port's driver to every arc. In run 12 that driver, a BUFx2, put 64 to 68 ps into each clock-to-output at SS. The supplies are pg_pins.
+- ASAP7 gives one set of extraction rules, so the kit has no RC corners. The SPEF of each corner is a link to the one extraction of the final database, the same parasitics that sign-off reads at every corner.
+- Each mode's SDC is written on the final database at SS from the constraints of that mode. Port delays count from the register nearest the mean clock arrival (``-reference_pin``). The macro derates in these files are those of SS (1.50 late, 0.90 early). At FF the constraints use 1.10 late and 0.72 early.
+
+The read-back (``make views_check``) reads each view with the tool that uses it. For flow run 12 it gave:
+
+================== ========================================================================= ==================================================================================
+Check              Reads                                                                     Run 12
+================== ========================================================================= ==================================================================================
+``views_abstract`` the LEF beside the final database                                         386 signal pins equal, 6 supply shapes per rail
+``views_netlist``  the netlist on the cell and macro LEFs, with each corner's model and SPEF 46,510 cells, 386 ports in all three models, 458 drivers without loads unannotated
+``views_sdc``      each mode's SDC on the netlist                                            no warning, one clock per register
+``port_budgets``   the SS model against the budgets of the func and shift SDCs               every port within its budget
+================== ========================================================================= ==================================================================================
+
+Run 12's abstract was written with the bump map moved in x onto that grid's straps (one 1.6 um strap per rail every 50 um), because no pad of the map below lands on a strap of its rail there. The grid that follows run 12 has 2 um straps of both rails every 3 um, so that every pad covers straps of its own rail.
+
+When the shift SDC is read in OpenSTA, holding ``scan_en`` at 1 disables each clock gate's CLK to GCLK arc (``report_disabled_edges``), and ``check_setup`` then counts 9,580 unconstrained endpoints behind the gates. Sign-off times shift on the final database without this loss. The mbist SDC leaves 323 endpoints unconstrained, which its case analysis holds constant. Chip-level timing of shift with OpenSTA must allow for the first.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets in Connection are the time outside the block. Inside, a port has the period less the setup uncertainty (35 ps) and the outside budget. ``port_budgets`` compares that share with the SS model's setup arc at each input and its clock-to-output arc at each output, at the SDC's 10 fF load. Both are moved to the mid-point of the model's shortest and longest clock tree paths, since the budgets count from the mean clock arrival at the registers. ``tdo`` and ``tdo_en`` launch on the falling edge of ``tck``, half a period into the cycle. The worst port of each interface in run 12:
+
+=================================== ============= ======= ========= ===========
+Ports                               Clock, period Outside Inside    Used at SS
+=================================== ============= ======= ========= ===========
+``vox_in_*``                        clk, 1176 ps  590 ps  551 ps    335.7 ps
+``ray_in_valid``, ``ray_in_data``   clk, 1176 ps  470 ps  671 ps    388.3 ps
+``ray_in_ready``                    clk, 1176 ps  470 ps  671 ps    451.9 ps
+``seg_out_valid``, ``seg_out_data`` clk, 1176 ps  470 ps  671 ps    456.0 ps
+``seg_out_ready``                   clk, 1176 ps  470 ps  671 ps    397.1 ps
+``vox_out_*``                       clk, 1176 ps  530 ps  611 ps    226.8 ps
+``scan_in``, ``scan_out``           clk, 10 ns    4 ns    5,965 ps  198.0 ps
+``tdi``, ``tms``                    tck, 20 ns    8 ns    11,965 ps 187.3 ps
+``tdo``, ``tdo_en``                 tck, 20 ns    8 ns    11,965 ps 10,161.5 ps
+=================================== ============= ======= ========= ===========
+
+These shares are within 25 ps of the port slack that sign-off reports, and on the pessimistic side. ``scan_en`` is held by case analysis in both SDCs and so has no arc in the model. ``rst_n`` and ``trst_n`` have no budget, since each is bounded to one ``clk`` period from its pin.
+
+Clock
+-----
+
+The insertion delay below is the mean ``clk`` arrival at the registers, from the final database of flow run 12 with the functional SDC and no driving cell at the pin. The Liberty models carry the shortest and longest clock tree paths. The chip's tree should reach the block's ``clk`` pin earlier than its own registers by the mean insertion, since the port budgets count from there.
+
+====== ============== ======================== ==============================
+Corner Mean insertion Model's clock tree paths Macro clock pins from the mean
+====== ============== ======================== ==============================
+SS     290.2 ps       207.7 to 377.7 ps        -65.4 to +28.5 ps
+TT     222.2 ps       159.2 to 296.2 ps        -49.8 to +23.7 ps
+FF     184.4 ps       132.1 to 251.9 ps        -41.2 to +20.8 ps
+====== ============== ======================== ==============================
+
+Every macro is clocked early except bank B3, the latest at all three corners. The earliest is the low half of the L1/L2 pair. The macro offsets end at the macros' clock pins, since the typical-only views give no delay inside the macro, so they are estimates. The mean ``tck`` insertion is 104.9 ps at SS and 65.9 ps at FF.
+
+Resets
+------
+
+``rst_n`` and ``trst_n`` may be asserted alone or together, in any order. Their minimum lengths, and what each one clears, are given in the Resets section of the Rhea-ESS interface document. Both must be asserted at power-up.
+
+Power
+-----
+
+At the workload's peak, the second phase in which both lanes traverse under a full voxel stream, the block draws 66.4 mW at TT (sign-off's ``power`` check, flow run 12). That figure counts the macros at the specification's estimates (1.5 mW per 256x128 bank and 1.0 mW per smaller macro, 12 mW together), so it is an estimate.
+
+Power in MBIST and in shift was not measured. No run gives their activity, and OpenSTA's vectorless propagation would represent neither the march nor the shifted data. It would also drop the gated clocks in shift, as noted under Views.
+
 Scan test
 ---------
 
-1. Reset the TAP (``trst_n`` low, or five ``tck`` cycles with ``tms`` high), load SCAN_MODE and shift a 1 into it. ``test_mode`` is asserted two ``clk`` cycles later.
-2. In ``test_mode`` the ``rst_n`` pin drives the reset of every scanned flop directly. Hold it high during shift and capture unless the pattern tests the reset.
-3. Shift with ``scan_en`` high at up to 100 MHz, 16 chains in parallel. ``scan_en`` also enables every clock gate. The chains invert, since the kit's scan flop has only an inverted output. The chain order and the inversions are in the scan report of the build.
-4. Capture with ``scan_en`` low and one or two ``clk`` pulses at 1.176 ns.
-5. Leave ``test_mode`` by loading SCAN_MODE with 0, then reset the block with ``rst_n``.
+The scan protocol is the STIL file ``rhea_ess.stil`` (IEEE 1450, STIL 1.0), which ``make views`` writes beside the final netlist from the scan chain report of the same build. It holds the 16 chains with their pins, lengths and inversions and every scan cell in shift order, the test setup, the ``load_unload`` and capture procedures with their timing, and a chain test. Lockup latches are listed as annotations, since they add no shift cycle. The TAP codes that the setup uses are those of the TAP section of the interface document.
 
-The TAP, the two stages of the reset synchronizer and the ``test_mode`` synchronizer are not on the chains.
+====================== ================================ ================= =========== ==================================
+Phase                  ``clk``                          ``rst_n``         ``scan_en`` TAP
+====================== ================================ ================= =========== ==================================
+``test_setup``         one pulse per 20 ns              low, then high    low         ``trst_n`` low, then SCAN_MODE = 1
+``load_unload``        one pulse per 10 ns shift cycle  high              high        Run-Test/Idle, ``tck`` stopped
+``capture``            one pulse                        high              low         Run-Test/Idle, ``tck`` stopped
+``capture_at_speed``   two pulses 1.176 ns apart        high              low         Run-Test/Idle, ``tck`` stopped
+====================== ================================ ================= =========== ==================================
+
+- The setup holds both resets for four ``clk`` cycles, loads SCAN_MODE with 1, and gives ``test_mode`` four more ``clk`` cycles to cross before the first shift.
+- In ``test_mode`` the ``rst_n`` pin drives the reset of every scanned flop directly, so it stays high in shift and capture unless a pattern tests the reset.
+- ``scan_en`` also enables every clock gate. Each procedure changes it in a 10 ns cycle without a clock pulse, so it never has to settle at speed.
+- ``capture`` is for stuck-at patterns. ``capture_at_speed`` launches on its first pulse and captures on the second, one functional period later, as the capture mode's constraints time it.
+- In a shift cycle the inputs change at 0 ns, ``scan_out`` is strobed at 5 ns and ``clk`` rises at 6 ns, which keeps within the 4 ns port budgets above.
+- The chain test flushes ``0011`` through every chain, loads a bit sequence of its own into each chain, and unloads it with a second flush.
+
+To leave ``test_mode``, load SCAN_MODE with 0 or reset the TAP, then reset the block with ``rst_n``. The TAP, the two stages of the reset synchronizer and the ``test_mode`` synchronizer are not on the chains.
+
+Before hand-off the protocol is played on the final netlist (check ``scan_shift``). After each load of the chain test, every listed cell is compared with the value that the protocol puts there.
 
 Memory test
 -----------
 
-1. Load MBIST_CTRL and shift a 1 into it. The block stops accepting ray packets, waits for its lanes to drain, and runs March C- over all macros, about 5,200 ``clk`` cycles.
-2. Poll MBIST_STATUS until bit 0 (done) or bit 1 (aborted) is set. Bits 3 and up give a fail bit for each macro, in the order of the interface document.
-3. The run clears every volume slot and the rendered volume. Send a new volume and a swap before rays are traced again.
+The MBIST protocol is the SVF file ``rhea_ess_mbist.svf``, which ``make views`` also writes beside the final netlist, with one fail bit for each macro of that netlist. It is written for the block alone (HIR, TIR, HDR and TDR of 0), so at chip level they must be set for the other devices on the TAP chain. It resets the TAP with ``trst_n``, reads IDCODE, writes run = 1 to MBIST_CTRL, waits 2,400 ``tck`` cycles in Run-Test/Idle and reads MBIST_STATUS, expecting done and no fail bit. Codes, lengths and fields are those of the TAP section of the interface document, and its MBIST section gives the macro of each fail bit.
 
-An aborted run means that ``rst_n`` cut the result transfer. Run it again.
+The tester must:
+
+- keep ``clk`` running at 850 MHz from before ``trst_n`` is released until MBIST_STATUS has been read. The specification bounds a run at 40,000 ``clk`` cycles, which is 2,353 ``tck`` cycles at 50 MHz, and seven more carry done into MBIST_STATUS. The 2,400 cycles of RUNTEST cover both only at full clock rate, so a slower ``clk`` needs a longer RUNTEST.
+- assert ``rst_n`` at power-up together with ``trst_n``, since the ``test_mode`` synchronizer has no reset of its own, and hold it high from before run is written until MBIST_STATUS has been read. A ``rst_n`` during the march restarts it. One during the result transfer reports the run aborted (bit 1), and the run must then be repeated.
+- hold ``ray_in_valid`` low, since the run waits for empty lanes and an idle front end. The voxel stream may continue, because the pass-through is not interrupted.
+
+On the final netlist of flow run 12, done rises 5,129 ``clk`` cycles after the Update-DR that writes run (check ``mbist_netlist``, which also plants a fault in two macros and expects exactly their two fail bits).
+
+The run clears every volume slot and the rendered volume. Send a new volume and a swap before rays are traced again.

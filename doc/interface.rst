@@ -243,19 +243,32 @@ The two resets may be asserted alone or together, in any order and in any cycle.
 TAP
 ---
 
-The TAP follows IEEE 1149.1: its state machine, a 4-bit instruction register that captures ``0001`` in Capture-IR, IDCODE selected after reset, and BYPASS for every unused code. Registers shift least significant bit first, from ``tdi`` toward ``tdo``.
+The TAP follows IEEE 1149.1: its state machine, a 4-bit instruction register that captures ``0001`` in Capture-IR, IDCODE selected after reset, and BYPASS for every unused code. Registers shift least significant bit first, from ``tdi`` toward ``tdo``. Update-IR and Update-DR take effect on the rising edge of ``tck`` that leaves the state.
 
-==== ============== ====== =========================================================
-Code Instruction    Length Register
-==== ============== ====== =========================================================
-0001 IDCODE         32     ``0x1E55_0C3B`` (version 1, part 0xE550, manufacturer 0x61D)
-0010 SCAN_MODE      1      bit 0: ``test_mode``
-0011 MBIST_CTRL     1      bit 0: run
-0100 MBIST_STATUS   M + 3  read only, below
-1111 BYPASS         1      captures 0
-==== ============== ====== =========================================================
+============ ============== ====== ===================================================
+Code         Instruction    Length Data register
+============ ============== ====== ===================================================
+0000         BYPASS         1      bypass, captures 0
+0001         IDCODE         32     ``0x1E55_0C3B``, read only
+0010         SCAN_MODE      1      ``test_mode``, read and write
+0011         MBIST_CTRL     1      run, read and write
+0100         MBIST_STATUS   M + 3  done, aborted, busy and fail bits, read only
+0101 to 1110 BYPASS         1      bypass, captures 0
+1111         BYPASS         1      bypass, captures 0
+============ ============== ====== ===================================================
 
-*M* is the number of macros, ``6 + 2 * NUM_LANES``. Update-DR writes SCAN_MODE and MBIST_CTRL, and Capture-DR loads their present values, so a read must shift in the value to keep.
+*M* is the number of macros, ``6 + 2 * NUM_LANES``, so MBIST_STATUS has 13 bits with two lanes. Update-DR writes SCAN_MODE and MBIST_CTRL, and Capture-DR loads their present values, so a read must shift in the value to keep. Update-DR leaves IDCODE, MBIST_STATUS and the bypass register unchanged. ``trst_n`` and Test-Logic-Reset clear SCAN_MODE, MBIST_CTRL and MBIST_STATUS.
+
+========== ====== ============ ============================================================
+Register   Bits   Field        Meaning
+========== ====== ============ ============================================================
+IDCODE     31:28  version      1
+IDCODE     27:12  part         ``0xE550``
+IDCODE     11:1   manufacturer ``0x61D``
+IDCODE     0      marker       1
+SCAN_MODE  0      test_mode    1 puts the ``clk`` domain in test mode (see Scan)
+MBIST_CTRL 0      run          writing 1 while it is 0 starts a run, writing 0 stops it (see MBIST)
+========== ====== ============ ============================================================
 
 MBIST
 ~~~~~

@@ -1,129 +1,157 @@
-// Scan shift through every chain in test_mode, compared with the lengths and inversions of the chain report.
+// Scan protocol played on a netlist from the timed events that scripts/stil_vectors.py reads out of the STIL file.
 `timescale 1ns/1ps
 
 module scan_shift_tb;
 
-  localparam real SHIFT_PERIOD = 10.0;
-  localparam real TCK_PERIOD = 20.0;
-  localparam int  MARGIN = 64;
-
-  `include "scan_chains.svh"
+  localparam int REPORTED = 5;  // mismatches printed in full
 
   // DESIGN
-  logic         clk = 1'b0;
-  logic         rst_n;
-  logic         vox_in_valid;
-  logic         vox_in_first;
-  logic [63:0]  vox_in_data;
-  logic         ray_in_valid;
-  logic         ray_in_ready;
-  logic [127:0] ray_in_data;
-  logic         vox_out_valid;
-  logic         vox_out_first;
-  logic [63:0]  vox_out_data;
-  logic         vox_out_brick_last;
-  logic [7:0]   vox_out_brick_min;
-  logic [7:0]   vox_out_brick_max;
-  logic         seg_out_valid;
-  logic         seg_out_ready;
-  logic [63:0]  seg_out_data;
-  logic         tck = 1'b0;
-  logic         trst_n;
-  logic         tms;
-  logic         tdi;
-  logic         tdo;
-  logic         tdo_en;
-  logic         scan_en;
-  logic [15:0]  scan_in;
-  logic [15:0]  scan_out;
+  wire         clk;
+  wire         rst_n;
+  wire         vox_in_valid;
+  wire         vox_in_first;
+  wire [63:0]  vox_in_data;
+  wire         ray_in_valid;
+  wire         ray_in_ready;
+  wire [127:0] ray_in_data;
+  wire         vox_out_valid;
+  wire         vox_out_first;
+  wire [63:0]  vox_out_data;
+  wire         vox_out_brick_last;
+  wire [7:0]   vox_out_brick_min;
+  wire [7:0]   vox_out_brick_max;
+  wire         seg_out_valid;
+  wire         seg_out_ready;
+  wire [63:0]  seg_out_data;
+  wire         tck;
+  wire         trst_n;
+  wire         tms;
+  wire         tdi;
+  wire         tdo;
+  wire         tdo_en;
+  wire         scan_en;
+  wire [15:0]  scan_in;
+  wire [15:0]  scan_out;
 
   rhea_ess dut (.*);
 
-  `include "tap_access.svh"
+  `include "protocol.svh"
 
-  always #(SHIFT_PERIOD / 2) clk = ~clk;
-  always #(TCK_PERIOD / 2) tck = ~tck;
+  // EVENT FILE
+  // D drives every input, S strobes the outputs, C compares every scan cell and E ends. Each line waits its delay in
+  // ps after the line before.
+  string kind;
+  string values;
+  int    delay;
+  int    file;
 
-  // PATTERN
-  int longest = 0;
-  int shifts;
-
-  function automatic int chain_length(int chain);
-    return LENGTHS[16*chain +: 16];
+  function automatic logic level(byte character);
+    case (character)
+      "0":     return 1'b0;
+      "1":     return 1'b1;
+      default: return 1'bx;
+    endcase
   endfunction
 
-  initial begin
-    for (int chain = 0; chain < CHAINS; chain++)
-      if (chain_length(chain) > longest)
-        longest = chain_length(chain);
-    shifts = longest + MARGIN;
-  end
+  // CHECKS
+  int strobes = 0;
+  int compared = 0;
+  int strobe_errors = 0;
+  int output_errors [OUTPUTS];
+  int cells_compared = 0;
+  int cell_errors = 0;
+  int loads = 0;
 
-  logic [CHAINS-1:0] pattern [0:4095];
-  logic [CHAINS-1:0] seen [0:4095];
-
-  // SHIFT
-  // scan_in moves on the falling edge, and scan_out is sampled there too, after the rising edge has moved it.
-  logic [63:0] captured;
-  int          errors = 0;
-
-  initial begin
-    {vox_in_valid, vox_in_first, vox_in_data} = '0;
-    {ray_in_valid, ray_in_data} = '0;
-    seg_out_ready = 1'b1;
-    scan_en = 1'b0;
-    scan_in = '0;
-    tms = 1'b1;
-    tdi = 1'b0;
-    rst_n = 1'b0;
-    trst_n = 1'b0;
-    #(2 * TCK_PERIOD);
-    trst_n = 1'b1;
-    repeat (4) @(posedge clk);
-    #1 rst_n = 1'b1;
-    tap_reset();
-
-    shift_ir(IR_SCAN_MODE);
-    shift_dr(64'h1, 1, captured);
-    repeat (4) @(posedge clk);
-
-    @(negedge clk);
-    scan_en = 1'b1;
-    for (int cycle = 0; cycle < shifts; cycle++) begin
-      pattern[cycle] = $urandom;
-      @(negedge clk);
-      seen[cycle] = scan_out;
-      scan_in = pattern[cycle];
-    end
-    @(negedge clk);
-    seen[shifts] = scan_out;
-
-    // COMPARE
-    // pattern[t] and seen[t] share a falling edge, so a chain of n flops shows pattern[t] in seen[t+n].
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      int length;
-      int wrong;
-      length = chain_length(chain);
-      wrong = 0;
-      for (int cycle = length; cycle <= shifts; cycle++)
-        if (seen[cycle][chain] !== (pattern[cycle-length][chain] ^ INVERTED[chain])) begin
-          if (!wrong)
-            $display("scan_shift: chain %0d, shift %0d: scan_out %b, expected %b", chain, cycle,
-                     seen[cycle][chain], pattern[cycle-length][chain] ^ INVERTED[chain]);
-          wrong++;
-        end
-      if (wrong) begin
-        $display("scan_shift: chain %0d of %0d flops (inversion %0d) wrong in %0d of %0d shifts", chain, length,
-                 INVERTED[chain], wrong, shifts - length + 1);
-        errors++;
+  task automatic strobe();
+    strobes++;
+    for (int index = 0; index < OUTPUTS; index++) begin
+      if (values[index] == "-")
+        continue;
+      compared++;
+      if (observed[index] !== level(values[index])) begin
+        if (strobe_errors < REPORTED)
+          $display("scan_shift: %s is %b at %0.3f ns, the protocol expects %s", output_name[index], observed[index],
+                   $realtime, values.substr(index, index));
+        strobe_errors++;
+        output_errors[index]++;
       end
     end
-    if (errors) begin
-      $display("scan_shift: FAIL, %0d of %0d chains disagree with the report", errors, CHAINS);
+  endtask
+
+  task automatic compare_cells();
+    loads++;
+    for (int index = 0; index < SCAN_CELLS; index++) begin
+      if (values[index] == "-")
+        continue;
+      cells_compared++;
+      if (cell_state[index] !== level(values[index])) begin
+        if (cell_errors < REPORTED)
+          $display("scan_shift: after load %0d, cell %s holds %b, the protocol loads %s", loads, cell_name[index],
+                   cell_state[index], values.substr(index, index));
+        cell_errors++;
+      end
+    end
+  endtask
+
+  // PLAYBACK
+  initial begin
+    string path;
+    int    fields;
+    logic  ended;
+    if (!$value$plusargs("vectors=%s", path)) begin
+      $display("scan_shift: FAIL, no +vectors= file");
       $fatal(1);
     end
-    $display("scan_shift: PASS, %0d chains of up to %0d flops, %0d shifts at %0.1f ns", CHAINS, longest, shifts,
-             SHIFT_PERIOD);
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("scan_shift: FAIL, cannot open %s", path);
+      $fatal(1);
+    end
+    for (int index = 0; index < OUTPUTS; index++)
+      output_errors[index] = 0;
+    ended = 1'b0;
+
+    while (!ended) begin
+      fields = $fscanf(file, "%s %d %s\n", kind, delay, values);
+      if (fields != 3) begin
+        $display("scan_shift: FAIL, %s ends without an E line", path);
+        $fatal(1);
+      end
+      #(delay / 1000.0);
+      if (kind == "D") begin
+        if (values.len() != INPUTS) begin
+          $display("scan_shift: FAIL, a D line of %s has %0d values for %0d inputs", path, values.len(), INPUTS);
+          $fatal(1);
+        end
+        for (int index = 0; index < INPUTS; index++)
+          drive[index] = level(values[index]);
+      end else if (kind == "S") begin
+        strobe();
+      end else if (kind == "C") begin
+        compare_cells();
+      end else if (kind == "E") begin
+        ended = 1'b1;
+      end else begin
+        $display("scan_shift: FAIL, %s has a line of kind %s", path, kind);
+        $fatal(1);
+      end
+    end
+
+    // VERDICT
+    for (int index = 0; index < OUTPUTS; index++)
+      if (output_errors[index])
+        $display("scan_shift: %s differs from the protocol in %0d strobes", output_name[index], output_errors[index]);
+    if (strobe_errors)
+      $display("scan_shift: FAIL, %0d of %0d output strobes differ from the protocol", strobe_errors, compared);
+    if (cell_errors)
+      $display("scan_shift: FAIL, %0d of %0d scan cell states differ from what the protocol loads", cell_errors,
+               cells_compared);
+    if (compared == 0 || cells_compared == 0)
+      $display("scan_shift: FAIL, the protocol compares %0d outputs and %0d cell states", compared, cells_compared);
+    if (strobe_errors || cell_errors || compared == 0 || cells_compared == 0)
+      $fatal(1);
+    $display("scan_shift: PASS, %0d output compares in %0d strobes and %0d cell states in %0d loads as the protocol gives",
+             compared, strobes, cells_compared, loads);
     $finish;
   end
 

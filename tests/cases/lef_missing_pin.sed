@@ -1,0 +1,2 @@
+# The abstract loses the tdo pin.
+/^  PIN tdo$/,/^  END tdo$/d
