@@ -322,7 +322,7 @@ dict for {inst iterms} $macro_pins {
 }
 
 # The buffer and its wire are taken as 40 ps and 0.39 ps per um, as fitted on run 12's placement. The estimate then
-# decides: the macro furthest from its target tries the two nets that its own error predicts best, and keeps one only
+# decides: the macro furthest from its target tries the three nets that its own error predicts best, and keeps one only
 # if the worst offset of all macros improves, or if the sum of their squares improves with the worst no more than
 # 0.5 ps later, since a net's extra load moves every macro and register behind it. On run 12's placement ten steps
 # took the worst miss from 21.3 to 14.3 ps. Resizing the macro buffers moved the pins the wrong way (run 13).
@@ -392,52 +392,55 @@ dict for {inst buffer} $macro_buffers {
 }
 estimate_parasitics -placement
 
-set stuck {}
-for {set step 0} {$step < 10} {incr step} {
-  set offsets [macro_offsets]
-  set worst [worst_miss $offsets]
-  set inst ""
-  set error 0.0
-  dict for {candidate offset} $offsets {
-    if {$candidate in $stuck} continue
-    if {abs($offset + $macro_target) > abs($error)} {
-      set inst $candidate
-      set error [expr {$offset + $macro_target}]
+proc steer_macros {steps} {
+  set stuck {}
+  for {set step 0} {$step < $steps} {incr step} {
+    set offsets [macro_offsets]
+    set worst [worst_miss $offsets]
+    set inst ""
+    set error 0.0
+    dict for {candidate offset} $offsets {
+      if {$candidate in $stuck} continue
+      if {abs($offset + $::macro_target) > abs($error)} {
+        set inst $candidate
+        set error [expr {$offset + $::macro_target}]
+      }
+    }
+    if {$worst <= 8.0 || $inst eq ""} break
+    set buffer [dict get $::macro_buffers $inst]
+    set current [[$buffer findITerm A] getNet]
+    set drivers [tree_drivers]
+    set goal [expr {[mean_clock_arrival clk slow] - $::macro_target}]
+    # The current net's error, measured less modelled, is carried over to the other nets.
+    lassign [dict get $drivers $current] x y arrival
+    lassign [[$buffer findITerm Y] getAvgXY] ok pin_x pin_y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]
+    set bias [expr {$goal + $error - ($arrival + 40.0 + 0.39 * $distance)}]
+    set kept 0
+    set spread [square_sum $offsets]
+    foreach choice [lrange [lsearch -all -inline -not -index 1 [ranked_nets $buffer $drivers $goal $bias] $current] 0 2] {
+      [$buffer findITerm A] connect [lindex $choice 1]
+      estimate_parasitics -placement
+      set trial_offsets [macro_offsets]
+      set trial [worst_miss $trial_offsets]
+      if {$trial < $worst || ($trial <= $worst + 0.5 && [square_sum $trial_offsets] < $spread)} {
+        puts [format "Macro clock: %s moved to %s, worst miss %.1f to %.1f ps" [$inst getName] \
+          [[lindex $choice 1] getName] $worst $trial]
+        set kept 1
+        break
+      }
+      [$buffer findITerm A] connect $current
+      estimate_parasitics -placement
+    }
+    if {!$kept} {
+      lappend stuck $inst
     }
   }
-  if {$worst <= 8.0 || $inst eq ""} break
-  set buffer [dict get $macro_buffers $inst]
-  set current [[$buffer findITerm A] getNet]
-  set drivers [tree_drivers]
-  set goal [expr {[mean_clock_arrival clk slow] - $macro_target}]
-  # The current net's error, measured less modelled, is carried over to the other nets.
-  lassign [dict get $drivers $current] x y arrival
-  lassign [[$buffer findITerm Y] getAvgXY] ok pin_x pin_y
-  set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-  set bias [expr {$goal + $error - ($arrival + 40.0 + 0.39 * $distance)}]
-  set kept 0
-  set spread [square_sum $offsets]
-  foreach choice [lrange [lsearch -all -inline -not -index 1 [ranked_nets $buffer $drivers $goal $bias] $current] 0 1] {
-    [$buffer findITerm A] connect [lindex $choice 1]
-    estimate_parasitics -placement
-    set trial_offsets [macro_offsets]
-    set trial [worst_miss $trial_offsets]
-    if {$trial < $worst || ($trial <= $worst + 0.5 && [square_sum $trial_offsets] < $spread)} {
-      puts [format "Macro clock: %s moved to %s, worst miss %.1f to %.1f ps" [$inst getName] \
-        [[lindex $choice 1] getName] $worst $trial]
-      set kept 1
-      break
-    }
-    [$buffer findITerm A] connect $current
-    estimate_parasitics -placement
-  }
-  if {!$kept} {
-    lappend stuck $inst
+  dict for {inst offset} [macro_offsets] {
+    puts [format "Macro clock: %s at %.1f ps from the register mean" [$inst getName] $offset]
   }
 }
-dict for {inst offset} [macro_offsets] {
-  puts [format "Macro clock: %s at %.1f ps from the register mean" [$inst getName] $offset]
-}
+steer_macros 10
 
 # TIMING REPAIR
 # Setup at SS and hold at FF. One session can't give the macros a derate for each corner, so hold is repaired
@@ -450,6 +453,17 @@ unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 10 -verbose
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 detailed_placement
+
+# The repair moved bank 1 and 2's pins by 3 ps in run 13, past 15 ps, so a miss over 12 ps is steered again, and hold
+# is repaired once more for the macro inputs whose clock moved.
+estimate_parasitics -placement
+if {[worst_miss [macro_offsets]] > 12.0} {
+  steer_macros 6
+  unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+  repair_timing -hold -hold_margin 10 -verbose
+  set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+  detailed_placement
+}
 check_placement -verbose
 global_connect
 write_db $build/4_cts.odb
