@@ -14,27 +14,13 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/5_conges
 estimate_parasitics -global_routing
 puts [format "Global route: setup %.1f ps" [worst_slack -max]]
 
-# SKEW TRIM ON ROUTED ESTIMATES
+# SKEW ON ROUTED ESTIMATES
 # The tree is built on M5's resistance, while the router lays leaf nets on M2 and M3. In run 12 the extracted
-# arrivals left the tree's estimate by -36 to +37 ps a flop, and the global route's by +17 to +54 ps, so the leaves
-# are trimmed again here, on the wires that they get. On an earlier tree of run 12's placement, two rounds at 60 ps
-# took the skew at global route from 106.6 to 68.6 ps.
+# arrivals left the tree's estimate by -36 to +37 ps a flop, and the global route's by +17 to +54 ps, so skew is
+# reported here on the wires that the leaves get. Trimming again here made it worse in run 13: three rounds of
+# buffers on the leaves more than 55 ps early took the skew from 77.2 to 81.3 ps and the mean 49 ps later.
 source [file join [file dirname [info script]] clock_trim.tcl]
 report_skew "Global route"
-global_route -start_incremental
-trim_late 30.0
-remove_idle_buffers
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-for {set round 0} {$round < 3} {incr round} {
-  global_route -start_incremental
-  trim_early 55.0 route_trim
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-}
-report_skew "Global route, trimmed"
 
 # REPAIR ON ROUTED ESTIMATES
 # Hold is repaired with the FF sign-off's early macro derate and the delay cells freed, as after the tree.
