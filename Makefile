@@ -172,6 +172,7 @@ worst_paths:
 # Every stage is built again from synthesis before the sign-off run, which empties its own folder.
 .PHONY: signoff clean_flow
 -include scripts/checks.mk
+-include scripts/proofs.mk
 
 clean_flow:
 	rm -rf $(FLOW_BUILD)/keys $(FLOW_BUILD)/synth $(FLOW_BUILD)/final $(FLOW_BUILD)/eco $(FLOW_BUILD)/objects \
@@ -200,7 +201,7 @@ CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci_function ci_early ci_scan_chains
 
-ci: ci_function place ci_early check_floorplan check_floorplan_cases ci_scan_chains
+ci: ci_function mutant_proofs place ci_early check_floorplan check_floorplan_cases ci_scan_chains
 
 ci_function:
 	signoff run signoff/rhea_ess.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_BUILD)/function

@@ -345,6 +345,8 @@ module rhea_tb;
   int          stream_end;
   int          stream_gap;
   brick_look_t stream_look;
+  int          stream_hold_beat;  // beat of the volume held back until stream_hold_until, -1 for none
+  longint      stream_hold_until;
 
   logic        drive_valid [8];
   logic        drive_first [8];
@@ -500,7 +502,8 @@ module rhea_tb;
       stream_beat  = 0;
       volume_started[stream_index] = 1'b1;
     end
-    if (stream_index >= 0 && (stream_gap == 0 || !noise.chance(stream_gap))) begin
+    if (stream_index >= 0 && (stream_gap == 0 || !noise.chance(stream_gap))
+        && !(stream_beat == stream_hold_beat && cycle < stream_hold_until)) begin
       if (stream_beat % BEATS_PER_BRICK == 0)
         stream_look = brick_look(volumes[stream_index].seed, 12'(stream_beat / BEATS_PER_BRICK));
       beat_valid      = 1'b1;
@@ -1637,6 +1640,109 @@ module rhea_tb;
     finish_run();
   endtask
 
+  // MBIST AT THE LAST GROUP CLOSE
+  // A run that starts and is withdrawn while the builder writes the last groups of a full volume.
+  // A fence behind a ray-end record, which seg_out_ready holds back, keeps the front end busy, so
+  // the run waits. The volume's last beat and the release of seg_out_ready are then placed from the
+  // Update-DR edge that withdraws the run, so that the run starts four cycles after the last beat
+  // and holds the macros for two cycles. These offsets come from the block's pipelines.
+  task automatic run_mbist_close();
+    int                     volume;
+    int                     context_writes;
+    int                     found;
+    logic [STATUS_BITS-1:0] status;
+    logic                   unused;
+    realtime                run_fall_ns;
+    real                    phase;
+    longint                 sync_edge;
+    longint                 last_beat;
+
+    watchdog_cycles = 2300000;
+    start_run(32'(seed) + 600);
+    volume = new_volume(68);
+    stream_hold_beat  = VOLUME_BEATS - 1;
+    stream_hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    stream_volume(volume, VOLUME_BEATS, 0, cycle + 2);
+
+    // ray-end record held at seg_out, fence waiting behind it
+    ready_percent = 0;
+    send_rays(1);
+    send(fence_packet(16'hC105));
+    wait_cycles(200);
+    if (!seg_out_valid || packet_queue.size() != 0 || ray_in_valid)
+      fail("the ray-end record is not held at seg_out with the fence taken");
+
+    // run = 1, then run = 0 shifted and parked in Pause-DR
+    write_register(IR_MBIST_CTRL, 1'b1);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    wait_beat(volume, VOLUME_BEATS - 1);
+    macro_fault_pkg::clear_accesses();
+
+    // The run bit falls on the tck edge that leaves Update-DR, three tck periods after a rising
+    // edge in Pause-DR. An edge that puts it clear of every clk edge is taken, so that it falls at
+    // a known clk edge, and the beat and the ready are placed once Exit2-DR is reached.
+    do begin
+      @(posedge tck);
+      phase = ($realtime + 3.0 * TCK_PERIOD - period_ns / 2.0) / period_ns;
+      phase = phase - $floor(phase);
+    end while (phase < 0.1 || phase > 0.9);
+    fork
+      begin
+        tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+      end
+      begin
+        wait (tap_state == EXIT2_DR);
+        run_fall_ns = $realtime + 2.0 * TCK_PERIOD;
+        sync_edge = longint'($floor((run_fall_ns - period_ns / 2.0) / period_ns)) + 1;
+        last_beat = sync_edge - 4;
+        stream_hold_until = last_beat;
+        @(posedge clk);
+        while (cycle < last_beat - 1)
+          @(posedge clk);
+        #(period_ns / 4.0);
+        ready_percent = 100;
+      end
+    join
+    wait_cycles(200);
+
+    // The context stores see no other writes here. A run of two cycles makes exactly its first
+    // march write, so any other count means that the run missed its window.
+    context_writes = 0;
+    for (int macro = 6; macro < NUM_MACROS; macro++)
+      context_writes += int'(macro_fault_pkg::macro_writes[macro_model(macro)]);
+    if (context_writes != NUM_MACROS - 6)
+      fail($sformatf("the run made %0d writes to the context stores instead of one each", context_writes));
+
+    // The run abandons the build and frees both slots. A volume-complete record may still have
+    // come if the volume completed before the run started, and the swap below holds either case
+    // to the freed slots.
+    found = -1;
+    foreach (slots.events[i])
+      if (found < 0 && slots.events[i][62:60] == REC_COMPLETE)
+        found = i;
+    if (found >= 0) begin
+      slots.events.delete(found);
+      note($sformatf("run of two cycles from cycle %0d, no volume-complete record", sync_edge));
+    end else begin
+      note($sformatf("run of two cycles from cycle %0d, volume-complete record sent", sync_edge));
+    end
+    slots.mbist_start();
+    read_status(status);
+    if (status !== '0)
+      fail($sformatf("MBIST_STATUS %b after run = 0 was written", status));
+
+    // a swap then finds no complete volume
+    send(swap_packet());
+    wait_quiet(2000, "swap after the run");
+    finish_run();
+  endtask
+
   // RESETS
 
   // rst_n low for four cycles, released on a rising edge; returns the ready latency
@@ -1988,6 +2094,8 @@ module rhea_tb;
     stream_end = 0;
     stream_gap = 0;
     stream_look = '0;
+    stream_hold_beat = -1;
+    stream_hold_until = 0;
     aligned = 1'b0;
     align_count = 0;
     align_volume = null;
@@ -2047,6 +2155,7 @@ module rhea_tb;
       "throughput":  run_throughput();
       "mbist":       run_mbist();
       "mbist_fault": run_mbist_fault();
+      "mbist_close": run_mbist_close();
       "resets":      run_resets();
       "tap":         run_tap();
       default: begin
