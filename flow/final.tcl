@@ -9,6 +9,16 @@ set reports $build/reports
 set final $build/final
 file mkdir $final
 
+# SKEW TRIM ON EXTRACTED PARASITICS
+# The tree's estimate and the global route's are off by up to 37 ps a flop against extraction (run 12), and run 13's
+# routed tree read 81.4 ps at SS against 80 ps. The leaves are trimmed here by threshold swaps on the ECO's own
+# extraction, which change no footprint and no wire, towards 72 ps.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco/6_eco.spef
+}
+source [file join [file dirname [info script]] skew_trim.tcl]
+trim_thresholds 72.0 4
+
 # DATABASE AND NETLIST
 # Both are written before extraction, which drops the router's patches.
 global_connect
