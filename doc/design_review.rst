@@ -113,3 +113,43 @@ Second reading
      - medium
      - The ``test_mode`` synchronizer stays off the chains. The TAP copies once per start, and never while ``test_mode`` is high.
      - bench ``mbist_fault`` (SCAN_MODE while a result is pending), scan chain check
+
+Layout review
+-------------
+
+A reading of flow run 12's sign-off found cases R13 to R17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - Run 12 fed VDD and VSS from two 50 um arrays offset by 25 um, a 35 um array in effect, and left VSS without a bump within 34 um of the south edge. VSS read 50.9 mV and VDD 21.4 mV against 16.8 mV, 31.4 mV of the VSS drop between its bumps and M9.
+     - high
+     - One 50 um array with the rails alternating as a checkerboard and a bump of each rail over the south band. M9 straps of both rails 2 um wide every 3.125 um, M8 at half the pitch a rail, which doubles the via stacks. A drop for each layer in the plan.
+     - sign-off ``ir`` on both rails, flow run 13; the breakdown by layer in the plan and in runs/run13.rst
+   * - R14
+     - The tree met 74.9 ps of skew on its estimate, which prices every clock wire at M5, and sign-off read 106.2 ps, since leaves are routed on M2 and M3.
+     - high
+     - Leaves are split by copies of their own buffer, so the split adds no level, and skew is read again on global-route parasitics, which followed run 12's extracted arrivals within 37 ps against 73 ps. A trim on those parasitics made skew worse in run 13 and was taken out.
+     - sign-off goal ``clock_skew_ns`` at SS, with the FF figure in runs/run13.rst
+   * - R15
+     - The step loop's stage budget left out skew and the derate on unshared clock latency, which took 65 ps from run 12's worst path.
+     - medium
+     - The plan budgets a stage at about 0.97 ns and derives the return select path. The select register is duplicated only if setup fails there.
+     - sign-off ``slack`` in func, capture and mbist at SS, flow run 13
+   * - R16
+     - Banks 2 and 3 were clocked -19.3 and +26.1 ps from the registers' mean, since no early enough tree net lay within the 80 um that the macro buffer could reach.
+     - medium
+     - Each macro clock pin has a target of 60 +/- 15 ps ahead of the mean at SS. The tree stage steers each macro within 150 um and fails when a pin misses.
+     - tree stage of flow run 13 (its clock report), each macro's offset at SS and FF in runs/run13.rst
+   * - R17
+     - One lockup latch for every five scan flops, since synthesis gates groups of as few as eight flops and the stitch placed a latch at every change of gate.
+     - low
+     - Each stripe is ordered by clock group over windows of bands where every link stays within 36 um, and a latch still stands at every change of group.
+     - own checks ``scan_chains`` and ``lockup_causes``, flow run 13

@@ -11,6 +11,24 @@ Connection
 - The TAP pins join the chip's boundary-scan chain. ``tdo`` changes on the falling edge of ``tck`` and ``tdo_en`` marks when it drives. TAP pins are budgeted at 8 ns against ``tck``.
 - Scan pins are on the south edge, one ``scan_in``/``scan_out`` pair per 12.5 um, and are budgeted at 4 ns of the 10 ns shift period on each side.
 
+Supplies
+--------
+
+The block has no supply ring. VDD and VSS reach it from the chip's bump array at 50 um pitch, with the rails alternating as a checkerboard, and each bump lands on a 16 um pad over the block's M9 straps of its own rail. The IR analysis (sign-off's ``ir`` check) assumes these bumps, die origin at the lower left:
+
+============ ========== ========== =========== ===========
+Row (y, um)  x = 25 um  x = 75 um  x = 125 um  x = 175 um
+============ ========== ========== =========== ===========
+117          VDD        VSS        VDD         VSS
+67           VSS        VDD        VSS         VDD
+17           VDD        VSS        VDD         VSS
+============ ========== ========== =========== ===========
+
+- The map is ``flow/bumps.tcl``. The chip must place its bumps there, or the block's IR drop must be judged again with the chip's map, since the drop depends on where the current enters.
+- The block's M9 straps are 2 um wide with the rails alternating every 3.125 um, so any 16 um pad covers two or three straps of each rail. The abstract's supply pins are the straps under the pads of the map.
+- Each pad is modelled as points 2 um apart along each strap of its rail under the pad, within 8 um of the bump centre.
+- At the workload's peak (66.4 mW at TT, run 12) each rail carries about 95 mA, about 16 mA a bump on average. The drop was judged at that current against 2.4% of 0.7 V, which is the specification's 3% at 1.25 times the peak.
+
 Views
 -----
 

@@ -1,0 +1,149 @@
+Run 13: bump array, supply grid, clock tree and lockup latches
+==============================================================
+
+Run 13 took run 12's synthesis and floorplan and rebuilt the power grid and every later stage. Each change was traced
+on run 12's final database and its sign-off reports first. The grid and placement were built from 9c51dbc, the tree
+from 8ef9726, global and detailed routing and the ECO from adbe5d1, and the final stage from 62b327e. The stages that
+stopped on the way are described below; each was run again from its own input.
+
+IR drop
+-------
+
+Sign-off read 50.9 mV on VSS and 21.4 mV on VDD in run 12, against 16.8 mV (2.4% of 0.7 V). The drop was broken down by
+layer with ``scripts/ir_grid.tcl``, the flow's own grid analysis, on run 12's final database with the power of its
+sign-off run (``power/instances.tsv``, 66.38 mW) and the sources of its configuration. The script repeats sign-off's
+figures on that layout (21.4 and 50.9 mV). Each group of layers was then given next to no resistance in turn, from the
+bumps down, and the drop at the worst macro was read after each step:
+
+=============================== =========================== ===========================
+Share, at the worst point       VDD, lane 0 ``u_ctx_hi``    VSS, lane 1 ``u_ctx_hi``
+=============================== =========================== ===========================
+bump pad and M9 (V9)            1.5 mV                      31.4 mV
+M8 (V8)                         10.0 mV                     9.7 mV
+M8 to M5 via stacks (V5 to V7)  6.1 mV                      6.3 mV
+M5                              2.6 mV                      2.2 mV
+macro pins (M4, V4)             1.1 mV                      1.1 mV
+total                           21.4 mV                     50.9 mV
+=============================== =========================== ===========================
+
+VSS had no bump within 34 um of the south edge, so the register files' current ran north on single 1.6 um M9 straps.
+With the bumps fixed, the largest shares were M8 (one strap per rail every 10.8 um) and the via stacks under it. The
+cell rails alone (M1, M2, V1) gave up to 4.4 mV on VDD and 6.8 mV on VSS, in the row just above the register files'
+halo, where the M5 straps stop short of that row's lower rail.
+
+Fix (``flow/bumps.tcl``, ``flow/pdn_grid.tcl``): one 50 um array with the rails alternating as a checkerboard and a bump
+of each rail 17 um from the south edge; M9 straps of both rails, 2 um wide, alternating every 3.125 um, so that every
+16 um pad covers three straps of its rail; M8 straps 1.6 um wide at 5.4 um a rail, half run 12's pitch, which doubles
+the via stacks. The stacks keep seven rows for M6.W.2. The configuration's sources are written from the map by the same
+script. On run 12's layout, with run 12's power, the new grid and map read:
+
+=============================== =========================== ===========================
+Share, new grid, run 12 layout  VDD, lane 1 ``u_ctx_hi``    VSS, lane 1 ``u_ctx_hi``
+=============================== =========================== ===========================
+bump pad and M9                 5.4 mV                      3.8 mV
+M8                              1.5 mV                      1.5 mV
+M8 to M5 via stacks             3.1 mV                      2.7 mV
+M5                              0.9 mV                      0.7 mV
+macro pins                      1.1 mV                      1.2 mV
+total                           11.9 mV (1.70%)             9.8 mV
+=============================== =========================== ===========================
+
+VSS's worst point moved to the row above lane 1's register files (11.9 mV, 6.7 mV of it in the rails). On run 13's
+placement, with run 12's power by instance name (61.1 mW matched), the grid read 11.7 mV on VDD and 9.8 mV on VSS.
+
+The grid's share of the signal tracks, by ``scripts/grid_tracks.tcl`` on the power grid database (a track counts as
+taken where a wire would come within the layer's spacing of a supply shape):
+
+======= ============ ============
+Layer   Run 12       Run 13
+======= ============ ============
+M5      7.9%         7.9%
+M6      0.4%         0.8%
+M7      0.3%         0.7%
+======= ============ ============
+
+Lockup latches
+--------------
+
+Run 12's chains had 1,424 lockup latches after placement, one for every five scan flops. ``scripts/lockup_causes.tcl``
+counted them by cause: none at a change of clock domain, 343 at a change of tree branch and 1,081 at a change of clock
+gate within one branch. The stitch now orders each stripe by clock group over windows of bands, and each chain takes
+the window with the fewest latches whose longest link stays within 36 um. Run 13's placement has 577 latches (174 at a
+branch, 403 at a gate), chains of 430 to 431 flops and the longest link 38.0 um, the scan_in[4] port link, as before.
+
+Clock tree
+----------
+
+Run 12's extracted arrivals were compared flop by flop with the tree's estimate (M5's resistance on every clock wire)
+and with a global route of run 12's tree. Against the extraction, the tree's estimate was off by -36 to +37 ps a flop
+(median -13.7 ps), the global route's by +17 to +54 ps; the residual spreads were 73 and 37 ps. The latest sinks of
+run 12 (406 to 435 ps) all hung from split buffers. The split had put a buffer behind the driver of 44 nets, among
+them nets that feed clock gates or the root delay buffers (``leaf_split_buffer_30`` stood ahead of ``delaybuf_1_clk``,
+``leaf_split_buffer_143`` ahead of the gate ``_74646_``), so whole gated branches sat one level deeper than the builder
+had balanced them. Banks 2 and 3 were late because the macro buffer took only nets within 80 um: bank 2 hung from
+``clkbuf_1_1_0_clk_regs`` (294.3 ps) and bank 3 from ``clkbuf_3_6_0_clk_regs`` (336.6 ps), while the root nets near
+250 ps lay further away.
+
+Changes:
+
+- A long leaf is split by copies of its own driver on the driver's input net, so the split adds no level.
+- Each macro's buffer can reach any ungated trunk net within 150 um. The nets are ranked by a model of 40 ps and
+  0.39 ps/um fitted on run 12's placement; then the macro furthest from 60 ps tries the three nets its own error
+  predicts best and keeps one only if the estimate improves, for up to ten steps. The stage fails when a macro clock
+  pin ends outside 60 +/- 15 ps ahead of the registers' mean at SS.
+
+The tree stage stopped twice on that check, as it should::
+
+    Error: cts.tcl, 499 macro clock pins outside 60 +/- 15 ps ahead of the register mean at SS: u_store.u_bank1.u_macro/clk -38.0 ps, u_store.u_bank2.u_macro/clk -38.1 ps
+    Error: cts.tcl, 493 macro clock pins outside 60 +/- 15 ps ahead of the register mean at SS: u_store.u_bank1.u_macro/clk -44.2 ps, u_store.u_bank2.u_macro/clk -44.3 ps
+
+The first time, resizing the macro buffers after the steps had moved banks 1 and 2 from -41 to -38 ps; the resizing
+was taken out. The second time the steps left them at -47.5 and -46.8 ps and the timing repair's legalization moved
+them 3 ps later. The steering now runs again after the repair when a pin has drifted past 12 ps, and hold is repaired
+once more. In the third tree one more step took the worst miss from 15.1 to 14.5 ps and 31 hold buffers followed.
+
+========================================== =============== ===============
+After the tree, SS / FF                    Run 12          Run 13
+========================================== =============== ===============
+Skew over the flops                        74.9 / 60.2 ps  80.9 / 75.1 ps
+Registers (flops and latches)              8,317           7,470
+Macros from the registers' mean, SS        -64 to +26 ps   -70.4 to -45.5 ps
+Macros from the registers' mean, FF        -42 to +18 ps   -43.8 to -10.1 ps
+Hold buffers, of cell area                 2.02%           2.89%
+Setup / hold slack                         +19.9 / +7.0 ps +16.9 / +10.0 ps
+========================================== =============== ===============
+
+The skew at the tree's estimate rose, but the estimate is the one that run 12 showed to be off by up to 37 ps a flop.
+At global route the same tree read 77.2 ps, where run 12's tree read about 110 ps.
+
+A second trim at global route, buffering every leaf more than 55 ps ahead of the latest in three rounds, made it worse,
+from 77.2 to 81.3 ps with the mean 49 ps later, and the repair after it stopped::
+
+    Global route: clock skew 77.2 ps over 7470 registers at SS, mean 384.8 ps
+    Global route, trimmed: clock skew 81.3 ps over 7470 registers at SS, mean 433.4 ps
+    Error: route.tcl, 44 EST-0104
+
+The early leaves had been pushed past the latest. That trim was taken out, and the route stage now only reports the
+skew on global-route parasitics.
+
+Global route
+------------
+
+Global routing removed its overflow in six extra iterations, with M2 the most used layer at 37.3%::
+
+    Global route: setup -154.4 ps
+    Global route: clock skew 77.2 ps over 7470 registers at SS, mean 384.8 ps
+    Global route, repaired: setup 26.2 ps
+
+The repair buffered 25 nets for slew and added 358 hold buffers.
+
+Detailed route
+--------------
+
+Detailed routing ended clean after five passes, in 74 minutes on 8 threads (up to 23.1 GB), with 428,988 um of wire
+and 582,400 vias, against 408,167 um and 573,201 in run 12::
+
+    Number of violations = 19902, 3492, 2603, 125, 0
+
+The hold repairs logged 2,623 buffers after the tree and 358 at global route, against 1,858 and 533 in run 12. How
+much of the 5% more wire they and the doubled via stacks cause was not separated.
