@@ -247,7 +247,7 @@ estimate_parasitics -placement
 # The builder balances each gate's branch and the register tree coarsely, and lockup latches count on the falling
 # edge, which comes up to 15 ps after the rising one at the far leaves. Leaves more than 40 ps after the registers'
 # mean at SS move up a level, and leaves that start more than 75 ps before the latest sink get a buffer, in up to two
-# rounds. The route stage trims again on global-route parasitics, which track the extracted arrivals far better.
+# rounds. The final stage trims again by threshold swaps on the extracted parasitics.
 trim_late 40.0
 remove_idle_buffers
 detailed_placement

@@ -40,8 +40,9 @@ source [file join [file dirname [info script]] lockup.tcl]
 # Nets that the repair adds or changes have no parasitics here (EST-0027), and a placement estimate beside the SPEF
 # stops repair_design (EST-0104, run 12). In run 11 the setup repair put two buffers on the worst path that the
 # extraction after the ECO priced 31 ps slower, so setup is repaired by sizing, pin swaps and threshold swaps alone,
-# which keep every net and its extracted parasitics.
-repair_design
+# which keep every net and its extracted parasitics. In run 13, 9 pins ended 2 to 22 ps over the 0.32 ns slew limit
+# at SS on the extraction after the ECO's route, so slew is repaired with 10% of margin.
+repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5
@@ -132,6 +133,17 @@ proc eco_detailed_route {} {
 if {[dict size $changed]} {
   set_thread_count $::env(NUM_CORES)
   eco_detailed_route
+}
+
+# In run 13 the route after a DRT-1231 retry stalled at 463 markers and the stage went on without noticing, so the
+# router's marker report must be empty.
+if {[file exists $reports/6_eco_drc.rpt]} {
+  set drc [open $reports/6_eco_drc.rpt]
+  set markers [regexp -all {violation type:} [read $drc]]
+  close $drc
+  if {$markers} {
+    error "the ECO's detailed route left $markers markers, see $reports/6_eco_drc.rpt"
+  }
 }
 # Rows carry the implant of their threshold, so every threshold needs its own fillers.
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

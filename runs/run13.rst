@@ -147,3 +147,39 @@ and 582,400 vias, against 408,167 um and 573,201 in run 12::
 
 The hold repairs logged 2,623 buffers after the tree and 358 at global route, against 1,858 and 533 in run 12. How
 much of the 5% more wire they and the doubled via stacks cause was not separated.
+
+ECO
+---
+
+=========================================== ============== ==============
+ECO, on its own extraction, SS / FF         Before         After
+=========================================== ============== ==============
+Setup WNS                                   -3.2 ps        +14.2 ps
+Setup TNS                                   -3.2 ps        0
+Hold WNS                                    -0.5 ps        +5.3 ps
+=========================================== ============== ==============
+
+The repair buffered 10 nets for slew (8 buffers), resized two cells for setup and added 24 hold buffers; 70 nets were
+rerouted. The incremental detailed route stopped once on a pin without access, as in run 12, and the retry destroyed
+that net's wires::
+
+    ECO route: u_builder.group1\[2\]$_DFFE_PP_/SE has no access point, so the wires of net8998 are destroyed
+
+The retry then stalled: 1,169, 928, 928, 465 and then 463 markers in each of the remaining passes (64 in all, 46
+minutes), and the stage went on with them. 456 are spacings on M1 and M2 between clock nets and the VDD and VSS rails,
+all on nets that carry the tree's non-default rule (double spacing), and seven are shorts and cut spacings on nets that
+the ECO added. The main detailed route before the ECO was clean with the same rules. The stage did not check the
+router's count, so the database went on to the final stage with those markers; they stand in signoff/pending.
+
+Final stage
+-----------
+
+The threshold trim on the ECO's extraction took the skew from 82.3 to 68.3 ps at SS in two rounds, with 5 leaf buffers
+made faster and 20 slower::
+
+    Threshold trim: round 0, skew 82.3 ps (328.5 to 410.8 ps)
+    Threshold trim: round 1, skew 75.4 ps (331.4 to 406.8 ps)
+    Threshold trim: round 2, skew 68.3 ps (334.4 to 402.7 ps)
+
+The final database reads +14.1 ps of setup and +5.3 ps of hold in the flow's own report, with 14,918 um2 of design
+area.

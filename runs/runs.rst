@@ -29,6 +29,9 @@ Run   Date       Stage reached  WNS       TNS      Hold      Overflow   DRC    A
                  sign-off       (ECO)     ps (ECO) (ECO)
 12    2026-12-25 GDS and        +3.0 ps   0        +5.4 ps   0          0      15,017 um2
                  sign-off       (ECO)     (ECO)    (ECO)
+13    2026-12-26 GDS and        +14.2 ps  0        +5.3 ps   0          463    14,918 um2
+                 sign-off       (ECO)     (ECO)    (ECO)                (ECO
+                                                                        route)
 ===== ========== ============== ========= ======== ========= ========== ====== ============
 
 Records:
@@ -52,3 +55,7 @@ Records:
   after run 7 started.
 - Run 12 (run12.rst) split the long clock leaves, put the macro clock buffers at their pins and cut the supply via
   stacks to seven rows. Its sign-off met timing, slew, clock-pin slew and the DRC deck in every mode.
+- Run 13 (run13.rst) fed the grid from one 50 um bump array with the rails alternating, doubled the via stacks,
+  split clock leaves without adding a level, steered every macro clock pin to 60 +/- 15 ps ahead of the registers,
+  trimmed the leaves by threshold swaps on the extraction and cut the lockup latches from 1,424 to 578. Its ECO's
+  detailed route stalled at 463 markers.
