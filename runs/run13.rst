@@ -168,8 +168,15 @@ that net's wires::
 The retry then stalled: 1,169, 928, 928, 465 and then 463 markers in each of the remaining passes (64 in all, 46
 minutes), and the stage went on with them. 456 are spacings on M1 and M2 between clock nets and the VDD and VSS rails,
 all on nets that carry the tree's non-default rule (double spacing), and seven are shorts and cut spacings on nets that
-the ECO added. The main detailed route before the ECO was clean with the same rules. The stage did not check the
-router's count, so the database went on to the final stage with those markers; they stand in signoff/pending.
+the ECO added. The main detailed route before the ECO was clean. The stage did not check the router's count, so the
+database went on to the final stage with those markers. Sign-off's own router check, which judges the technology LEF's
+rules afresh, and the DRC deck then found nothing on the final database, so the spacings were against the non-default
+rule only and the seven others did not stand in the final wires.
+
+On a copy of the ECO's database, taking the non-default rule off the 158 clock nets that the markers named, destroying
+the wires of all 222 named nets and routing again took the router's count from 661 to 43, 3 and 0 in four passes
+(``Number of violations = 661, 43, 3, 0``). The ECO stage now does that whenever markers remain, and stops if any are
+left after it; it has not yet run in a flow run.
 
 Final stage
 -----------
@@ -183,3 +190,30 @@ made faster and 20 slower::
 
 The final database reads +14.1 ps of setup and +5.3 ps of hold in the flow's own report, with 14,918 um2 of design
 area.
+
+Macro clock offsets
+-------------------
+
+The tree stage met 60 +/- 15 ps at every macro clock pin on its estimate. On the final database with its extraction
+(the timing views' sessions, functional SDC, no driving cell at ``clk``), the offsets from the registers' mean are:
+
+=============================== ============== ============== ==============
+Macro clock pin                 Tree, SS       Final, SS      Final, FF
+=============================== ============== ============== ==============
+lane 0 ``u_ctx_hi`` (wclk)      -57.6 ps       -28.4 ps       -14.1 ps
+lane 0 ``u_ctx_lo`` (wclk)      -48.4 ps       -43.7 ps       -23.4 ps
+lane 1 ``u_ctx_hi`` (wclk)      -52.3 ps       -4.8 ps        +16.6 ps
+lane 1 ``u_ctx_lo`` (wclk)      -65.0 ps       -47.5 ps       -20.9 ps
+bank 0                          -51.9 ps       -34.3 ps       -5.0 ps
+bank 1                          -45.5 ps       -28.0 ps       +0.9 ps
+bank 2                          -45.6 ps       -28.5 ps       +0.4 ps
+bank 3                          -70.4 ps       -67.7 ps       -36.0 ps
+L1/L2 pair, high half           -59.6 ps       -45.0 ps       -26.1 ps
+L1/L2 pair, low half            -68.2 ps       -61.9 ps       -37.0 ps
+=============================== ============== ============== ==============
+
+Every pin came later than the tree's estimate, by 3 to 47 ps, and six of the ten miss 60 +/- 15 ps at SS on the
+extraction. Lane 1's ``u_ctx_hi`` moved most: its buffer was moved to ``clknet_2_1__leaf_clk`` by the second steering
+after the repair. The steering judged the long wires to the macro buffers on the tree's M5 estimate, which run 12 had
+shown to be off by up to 37 ps a flop; it was not judged again on routed parasitics. The rclk pins stand within 1 ps
+of the wclk pins. Setup and hold are met at SS and FF in every mode all the same (see Sign-off).
