@@ -217,3 +217,23 @@ extraction. Lane 1's ``u_ctx_hi`` moved most: its buffer was moved to ``clknet_2
 after the repair. The steering judged the long wires to the macro buffers on the tree's M5 estimate, which run 12 had
 shown to be off by up to 37 ps a flop; it was not judged again on routed parasitics. The rclk pins stand within 1 ps
 of the wclk pins. Setup and hold are met at SS and FF in every mode all the same (see Sign-off).
+
+Sign-off
+--------
+
+``signoff run signoff/rhea_ess.toml --record -j 14`` was started on the final database at 05:09 and had passed every
+check but ``electrical`` when this record was written; ``power``, ``ir`` and ``goals`` were still running::
+
+    FAIL  electrical   17 of 25 items passed, 1417 s
+            fail slew/func/SS: 9 pins over; worst _64112_/C 0.3415 ns (at most 0.32), _52618_/C 0.3415 ns (at most 0.32)
+    PASS  slack        84 of 84 items passed, 1423 s
+    PASS  routing      6 of 6 items passed, 2206 s
+    PASS  drc          3 of 3 items passed, 2349 s
+    PASS  clocks       32 of 32 items passed, 2371 s
+    PASS  gatesim      14 of 14 items passed, 3051 s
+    PASS  mutants      2 of 2 items passed, 3157 s
+
+Setup is +14.1 ps in func, capture and mbist at SS (run 12: +3.0 ps), on the return select again
+(``u_store.source_s4[3]`` to lane 1's ``s5_occupied[6]``), so the select register was not duplicated; shift has
++266.5 ps and hold +5.3 ps at FF. worst_paths.txt holds the paths. The project's own checks (``make checks``) all pass
+on the same build, and each failed on its bad input (``make checks_cases``, 17 cases).
