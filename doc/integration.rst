@@ -27,7 +27,7 @@ Row (y, um)  x = 25 um  x = 75 um  x = 125 um  x = 175 um
 - The map is ``flow/bumps.tcl``. The chip must place its bumps there, or the block's IR drop must be judged again with the chip's map, since the drop depends on where the current enters.
 - The block's M9 straps are 2 um wide with the rails alternating every 3.125 um, so any 16 um pad covers two or three straps of each rail. The abstract's supply pins are the straps under the pads of the map.
 - Each pad is modelled as points 2 um apart along each strap of its rail under the pad, within 8 um of the bump centre.
-- At the workload's peak (66.4 mW at TT, run 12) each rail carries about 95 mA, about 16 mA a bump on average. The drop was judged at that current against 2.4% of 0.7 V, which is the specification's 3% at 1.25 times the peak.
+- At the workload's peak (67.3 mW at TT, run 13) each rail carries about 96 mA, about 16 mA a bump on average. The drop was judged at that current against 2.4% of 0.7 V, which is the specification's 3% at 1.25 times the peak. Run 13 read 1.72% on VDD and 1.82% on VSS (sign-off ``ir``).
 
 Views
 -----
@@ -113,7 +113,7 @@ Resets
 Power
 -----
 
-At the workload's peak, the second phase in which both lanes traverse under a full voxel stream, the block draws 66.4 mW at TT (sign-off's ``power`` check, flow run 12). That figure counts the macros at the specification's estimates (1.5 mW per 256x128 bank and 1.0 mW per smaller macro, 12 mW together), so it is an estimate.
+At the workload's peak, the second phase in which both lanes traverse under a full voxel stream, the block draws 67.3 mW at TT (sign-off's ``power`` check, flow run 13). That figure counts the macros at the specification's estimates (1.5 mW per 256x128 bank and 1.0 mW per smaller macro, 12 mW together), so it is an estimate.
 
 Power in MBIST and in shift was not measured. No run gives their activity, and OpenSTA's vectorless propagation would represent neither the march nor the shifted data. It would also drop the gated clocks in shift, as noted under Views.
 

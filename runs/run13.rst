@@ -221,19 +221,55 @@ of the wclk pins. Setup and hold are met at SS and FF in every mode all the same
 Sign-off
 --------
 
-``signoff run signoff/rhea_ess.toml --record -j 14`` was started on the final database at 05:09 and had passed every
-check but ``electrical`` when this record was written; ``power``, ``ir`` and ``goals`` were still running::
+``signoff run signoff/rhea_ess.toml --record -j 14`` ran on the final database, every check to its end, in 2 h 6 min (7,558 s to its last check).
+It read signoff/pending as it stood when it started, with no row: the skew row came out because the final stage's
+trim had read 68.3 ps, and the two IR rows because the new grid had read 11.9 mV on run 12's layout. The slew row was
+written while it ran, after it had read the file, so the verdict counts slew as a failure::
 
+    PASS  lock, size, placement, structure, design, grid, equiv, bench, coverage, lvs, crossings, parasitics,
+          corners, slack, macros, routing, drc, rtl, exceptions, constrained, clocks, sdc, gatesim, mutants, power
     FAIL  electrical   17 of 25 items passed, 1417 s
             fail slew/func/SS: 9 pins over; worst _64112_/C 0.3415 ns (at most 0.32), _52618_/C 0.3415 ns (at most 0.32)
-    PASS  slack        84 of 84 items passed, 1423 s
-    PASS  routing      6 of 6 items passed, 2206 s
-    PASS  drc          3 of 3 items passed, 2349 s
-    PASS  clocks       32 of 32 items passed, 2371 s
-    PASS  gatesim      14 of 14 items passed, 3051 s
-    PASS  mutants      2 of 2 items passed, 3157 s
+    PASS  ir           2 of 2 items passed, 7558 s
+            drop/VDD: 1.7167 % (at most 2.4), 12 mV at macro_clock_buffer_2 (160.002, 34.29)
+            drop/VSS: 1.8164 % (at most 2.4), 12.7 mV at clkbuf_leaf_37_clk_regs (147.15, 37.8)
+    PASS  goals        6 of 6 items passed
+            clock_skew_ns: 0.068264 (at most 0.08); die_area_um2: 26786 (at most 26787)
+    SIGNOFF FAIL rhea_ess (not signed off): 27 passed; failed: electrical
 
-Setup is +14.1 ps in func, capture and mbist at SS (run 12: +3.0 ps), on the return select again
-(``u_store.source_s4[3]`` to lane 1's ``s5_occupied[6]``), so the select register was not duplicated; shift has
-+266.5 ps and hold +5.3 ps at FF. worst_paths.txt holds the paths. The project's own checks (``make checks``) all pass
-on the same build, and each failed on its bad input (``make checks_cases``, 17 cases).
+========================================== =================== ===================
+Sign-off figure                            Run 12              Run 13
+========================================== =================== ===================
+Setup, func / capture / mbist, SS          +3.0 ps             +14.1 ps
+Setup, shift, SS                           +286.0 ps           +266.5 ps
+Hold, FF, every mode                       +5.0 ps             +5.3 ps
+Pins over the 0.32 ns slew limit, SS       0                   9
+Clock skew, SS                             106.2 ps            68.3 ps
+IR drop, VDD / VSS                         3.05% / 7.27%       1.72% / 1.82%
+Power, TT                                  66.4 mW             67.3 mW
+Wire                                       408,010 um          428,791 um
+Routing and DRC                            clean               clean
+========================================== =================== ===================
+
+The worst setup path is again the return select, ``u_store.source_s4[3]`` to lane 1's ``s5_occupied[6]``, at
++14.1 ps, so the select register was not duplicated. worst_paths.txt holds it.
+
+The project's own checks on the same build (``make checks``) all pass, and each failed on its bad input
+(``make checks_cases``, 17 cases):
+
+=================== ======================================================================
+Check               Result
+=================== ======================================================================
+scan_shift          pass, played from the STIL file: 13,804 output compares, 20,667 cell states
+x_after_reset       pass, control outputs known in all 1,630 clk samples
+mbist_netlist       pass, played from the SVF file: done 5,129 clk cycles after the run bit; faults in both lanes' upper context macros fail bits 7 and 9 alone
+scan_chains         pass, 430 to 431 flops, longest link 38.0 um, 578 lockup latches
+lockup_causes       131 at a tree branch, 434 at a clock gate, 13 between cells of one group, none at a domain
+slvt_share          pass, 17.55% of the cells
+hold_buffers        pass, 3,005 buffers, 3.30% of the cell area; 3,005 logged
+clock_slew          N/A, the SDC sets no clock slew limit of its own
+views_check         pass, every view read back, every port within its budget
+=================== ======================================================================
+
+What went unchecked: the macro clock offsets on the extraction are measured here, not held by any check; the
+ECO's new marker handling has not run in a flow run; the DRC deck drew 59 of 294 windows.

@@ -6,7 +6,7 @@ The block is one flat ASAP7 level, `rhea_ess`, at 850 MHz (1.176 ns) at SS, 0.63
 
 ![Final layout of flow run 13](runs/layout.png)
 
-**Status: not signed off.** Flow run 13 rebuilt the power grid for the chip's 50 um bump array, the clock tree and the scan stitch, and reached GDS and the hand-off views. Its complete `signoff run` was still running its power, IR and goal checks when this was written; every other check passed except `electrical` (9 pins over the slew limit). Setup (+14.1 ps) and hold (+5.3 ps) are met in every mode at SS and FF, and routing and the DRC deck are clean.
+**Status: not signed off.** Flow run 13 rebuilt the power grid for the chip's 50 um bump array, the clock tree and the scan stitch, and reached GDS and the hand-off views. Its complete `signoff run` passed 27 checks and failed one: `SIGNOFF FAIL rhea_ess (not signed off): 27 passed; failed: electrical`. Static IR drop (1.72% and 1.82% against 2.4%) and clock skew (68.3 ps against 80 ps) now pass, with setup (+14.1 ps) and hold (+5.3 ps) in every mode at SS and FF, routing and the DRC deck. The miss is slew: 9 pins up to 22 ps over the 0.32 ns limit at SS. Its row was added to signoff/pending while the run was going, after the run had read the file, so the verdict counts it as a failure and not as open.
 
 ## Targets and results
 
@@ -18,29 +18,29 @@ The block is one flat ASAP7 level, `rhea_ess`, at 850 MHz (1.176 ns) at SS, 0.63
 | Voxel pass-through | fixed, at most 4 cycles | 4 | sign-off `bench`, flow run 13 |
 | Step loop, lone ray | fixed, at most 6 cycles | 6 | sign-off `bench`, flow run 13 |
 | Lane visits, one lane | at least 950 per 1,000 cycles | 998 | sign-off `bench`, flow run 13 |
-| Line and branch coverage | at least 90% | pass (sign-off `coverage`, 3 of 3 items) | sign-off `coverage`, flow run 13 |
-| Mutants | 85% of 30, 70% of 20 in control | pass (2 of 2 items); survivors 17, 18, 26 and 32 of the general draw, 94 killed by `mbist_close`; 26 and 32 proved equivalent by `make mutant_proofs` | sign-off `mutants`, flow run 13 |
+| Line and branch coverage | at least 90% | 99.78% of lines and 99.78% of branches; the MBIST state decoder's default arm is not reached | sign-off `coverage`, flow run 13 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 100% (20 of 20); survivor 94 is killed by `mbist_close`, and of the four general survivors 26 and 32 are proved equivalent by `make mutant_proofs` | sign-off `mutants`, flow run 13 |
 | Gate-level bench on the final netlist | passes | 14 of 14 items | sign-off `gatesim`, flow run 13 |
 | MBIST on the netlist, played from the SVF protocol | under 40,000 cycles | 5,129 clk cycles from the run bit's Update-DR to done; every macro passes, and faults planted in lane 0 and lane 1's upper context macros fail those two alone | own check `mbist_netlist`, flow run 13 |
 | Scan shift, played from the STIL protocol | passes | 13,804 output compares and 20,667 scan cell states in 3 loads as the protocol gives | own check `scan_shift`, flow run 13 |
 | Scan chains | 16 within one flop, links at most 40 um | 430 to 431 flops, longest link 38.0 um, 578 lockup latches (131 at a tree branch, 434 at a clock gate, 13 between cells of one group; 1,426 in run 12) | own checks `scan_chains`, `lockup_causes`, flow run 13 |
 | Control outputs after reset, four-state | none unknown | none in 1,630 clk samples | own check `x_after_reset`, flow run 13 |
 | Hand-off views read back, port budgets | every view read, every port within its budget | every view read back; the tightest port, `seg_out_valid`, uses 509.5 of its 671 ps | own check `views_check`, flow run 13 |
-| Clock skew over flops, SS | 80 ps | 68.3 ps on the ECO's extraction after the final stage's trim; the sign-off figure is not yet read (run 12: 106.2 ps) | sign-off `goals`, flow run 13 |
+| Clock skew over flops, SS | 80 ps | 68.3 ps (run 12: 106.2 ps); 67.5 ps at FF on the routed extraction before the final trim | sign-off `goals`, flow run 13 |
 | Macro clock pins, SS | 60 +/- 15 ps ahead of the registers' mean | -45.5 to -70.4 ps after the tree on its estimate; -3.8 to -67.7 ps on the final extraction, six of ten outside the window (open) | tree stage and sign-off timing, flow run 13 |
-| Clock-pin slew at TT | 60 ps | within 60 ps at every clock pin | sign-off `clocks`, flow run 13 |
+| Clock-pin slew at TT | 60 ps | 50.5 ps at worst | sign-off `clocks`, flow run 13 |
 | Hold buffers | under 8% of cell area | 3.30%, 3,005 buffers | own check `hold_buffers`, flow run 13 |
 | SLVT share | at most 25% of cells | 17.55% | own check `slvt_share`, flow run 13 |
-| Routing | no marker, M1 to M7 | clean, 428,988 (detailed route) um of wire | sign-off `routing`, flow run 13 |
+| Routing | no marker, M1 to M7 | clean, 428,791 um of wire | sign-off `routing`, flow run 13 |
 | DRC | no class beyond a stock block's | none in the 59 of 294 windows that the deck drew; 25,665 markers in 17 rules that stock blocks break too | sign-off `drc`, flow run 13 |
 | Setup in every mode at SS | no negative slack | +14.1 ps in func, capture and mbist (run 12: +3.0); shift +266.5 ps | sign-off `slack`, flow run 13 |
 | Hold in every mode at FF | no negative slack | +5.3 ps (run 12: +5.0) | sign-off `slack`, flow run 13 |
 | Slew at SS | 0.32 ns | 9 pins over at SS, worst 0.3415 ns, 6 at TT (pending) | sign-off `electrical`, flow run 13 |
 | LVS, equivalence, crossings | pass | pass | sign-off `lvs`, `equiv`, `rtl`, `crossings`, flow run 13 |
-| Power, workload's second phase, TT | recorded | not yet read (run 12: 66.4 mW) | sign-off `power`, flow run 13 |
-| Static IR drop | 2.4% at the workload's peak | 11.9 mV (1.70%) on each rail with the new grid on run 12's layout; the sign-off figure is not yet read (run 12: 7.27% and 3.05%) | sign-off `ir`, flow run 13 |
+| Power, workload's second phase, TT | recorded | 67.3 mW (run 12: 66.4 mW) | sign-off `power`, flow run 13 |
+| Static IR drop | 2.4% at the workload's peak | VDD 1.72% (12.0 mV), VSS 1.82% (12.7 mV) (run 12: 3.05% and 7.27%) | sign-off `ir`, flow run 13 |
 
-Figures from the flow rest on the macros' typical-only timing views, derated as the plan describes, and are estimates. Flow run 13 was built from the commits that its record names (runs/run13.rst); its sign-off run read signoff/pending as it stands at 13005f3 (the slew row only).
+Figures from the flow rest on the macros' typical-only timing views, derated as the plan describes, and are estimates. Flow run 13 was built from the commits that its record names (runs/run13.rst); its sign-off run read signoff/pending as it stands at its start, which held no row.
 
 ## RTL freeze and outline
 
