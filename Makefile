@@ -168,6 +168,15 @@ worst_paths:
 	test -n "$(RUN)"
 	python3 scripts/worst_paths.py $(FLOW_BUILD)/signoff $(RUN) runs/worst_paths.txt
 
+# MACRO CLOCK OFFSETS
+# Each macro clock pin's offset from the registers' mean at SS and FF, on the final database and its extraction.
+.PHONY: macro_offsets
+macro_offsets:
+	mkdir -p $(FLOW_BUILD)/reports
+	OFFSETS_DB=$(FLOW_BUILD)/final/6_final.odb OFFSETS_SPEF=$(FLOW_BUILD)/final/6_final.spef \
+	  OFFSETS_OUT=$(FLOW_BUILD)/reports/macro_offsets.txt $(OPENROAD) scripts/macro_offsets.tcl
+	cat $(FLOW_BUILD)/reports/macro_offsets.txt
+
 # SIGN-OFF
 # Every stage is built again from synthesis before the sign-off run, which empties its own folder.
 .PHONY: signoff clean_flow

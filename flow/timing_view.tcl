@@ -72,8 +72,10 @@ foreach clock {clk tck} {
 report_clock_latency -clock clk
 set clk_mean [mean_clock_arrival clk]
 set macros [get_cells -hierarchical -filter "ref_name =~ fake*"]
+# The pins' arrivals are read without the SDC's derates, as the mean is, and as sign-off's skew reads them.
 foreach pin [get_pins -of_objects $macros -filter "name =~ *clk"] {
-  set arrival [get_property $pin arrival_max_rise]
+  set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin [get_full_name $pin]] vertices] 0] rise 1]
+  set arrival [sta::time_sta_ui [lindex [dict values [dict get $arrival clk]] 0]]
   puts [format "timing_view: %s %s at %.1f ps, %+.1f ps from the mean" $corner [get_full_name $pin] $arrival \
     [expr {$arrival - $clk_mean}]]
 }

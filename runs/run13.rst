@@ -194,29 +194,36 @@ area.
 Macro clock offsets
 -------------------
 
-The tree stage met 60 +/- 15 ps at every macro clock pin on its estimate. On the final database with its extraction
-(the timing views' sessions, functional SDC, no driving cell at ``clk``), the offsets from the registers' mean are:
+The tree stage met 60 +/- 15 ps at every macro clock pin on its estimate. On the final database with its extraction,
+``make macro_offsets`` (scripts/macro_offsets.tcl) reads each pin's clock arrival without the SDC's derates against
+the registers' mean, as sign-off's skew goal and port skew read them: its means of 353.3 ps at SS and 205.6 ps at FF
+are sign-off's own (``port_skew/func/SS/clk``, mean 0.3533 ns). A first table in this record, taken from the timing
+views' sessions, set derated pin arrivals against an underated mean in a session without the driving cell at
+``clk``, and showed six of ten macros outside the window; flow/timing_view.tcl now reads the pins as the mean is read.
 
 =============================== ============== ============== ==============
 Macro clock pin                 Tree, SS       Final, SS      Final, FF
 =============================== ============== ============== ==============
-lane 0 ``u_ctx_hi`` (wclk)      -57.6 ps       -28.4 ps       -14.1 ps
-lane 0 ``u_ctx_lo`` (wclk)      -48.4 ps       -43.7 ps       -23.4 ps
-lane 1 ``u_ctx_hi`` (wclk)      -52.3 ps       -4.8 ps        +16.6 ps
-lane 1 ``u_ctx_lo`` (wclk)      -65.0 ps       -47.5 ps       -20.9 ps
-bank 0                          -51.9 ps       -34.3 ps       -5.0 ps
-bank 1                          -45.5 ps       -28.0 ps       +0.9 ps
-bank 2                          -45.6 ps       -28.5 ps       +0.4 ps
-bank 3                          -70.4 ps       -67.7 ps       -36.0 ps
-L1/L2 pair, high half           -59.6 ps       -45.0 ps       -26.1 ps
-L1/L2 pair, low half            -68.2 ps       -61.9 ps       -37.0 ps
+lane 0 ``u_ctx_hi`` (wclk)      -57.6 ps       -45.0 ps       -25.0 ps
+lane 0 ``u_ctx_lo`` (wclk)      -48.4 ps       -54.3 ps       -32.3 ps
+lane 1 ``u_ctx_hi`` (wclk)      -52.3 ps       -21.8 ps       +4.4 ps
+lane 1 ``u_ctx_lo`` (wclk)      -65.0 ps       -62.6 ps       -31.2 ps
+bank 0                          -51.9 ps       -51.2 ps       -17.2 ps
+bank 1                          -45.5 ps       -45.5 ps       -11.8 ps
+bank 2                          -45.6 ps       -46.0 ps       -12.3 ps
+bank 3                          -70.4 ps       -82.4 ps       -45.9 ps
+L1/L2 pair, high half           -59.6 ps       -60.5 ps       -36.4 ps
+L1/L2 pair, low half            -68.2 ps       -71.4 ps       -44.8 ps
 =============================== ============== ============== ==============
 
-Every pin came later than the tree's estimate, by 3 to 47 ps, and six of the ten miss 60 +/- 15 ps at SS on the
-extraction. Lane 1's ``u_ctx_hi`` moved most: its buffer was moved to ``clknet_2_1__leaf_clk`` by the second steering
-after the repair. The steering judged the long wires to the macro buffers on the tree's M5 estimate, which run 12 had
-shown to be off by up to 37 ps a flop; it was not judged again on routed parasitics. The rclk pins stand within 1 ps
-of the wclk pins. Setup and hold are met at SS and FF in every mode all the same (see Sign-off).
+Three macros miss 60 +/- 15 ps at SS on the extraction: lane 1's ``u_ctx_hi`` by 23 ps, bank 3 by 7 ps and lane 0's
+``u_ctx_hi`` by a hair (-45.0 ps at wclk). The rclk pins stand within 1 ps of the wclk pins. Broken down from the
+tree's driver to the pin, lane 1's ``u_ctx_hi`` buffer taps ``clknet_2_1__leaf_clk`` 141 um away (the second steering
+after the repair moved it there): that wire reads 58.2 ps on the extraction against 32.0 ps on the tree's M5 estimate,
+and the buffer 7.7 ps more behind its slower input edge. Bank 3's tap, ``leaf_split_107``, comes 20.3 ps earlier on
+the extraction while the registers' mean comes 17.7 ps earlier. The steering trusts its wire model up to 150 um, and
+beyond about 100 um it is off by tens of picoseconds. Setup and hold are met at SS and FF in every mode all the same
+(see Sign-off).
 
 Sign-off
 --------
