@@ -181,6 +181,7 @@ macro_offsets:
 # Every stage is built again from synthesis before the sign-off run, which empties its own folder.
 .PHONY: signoff clean_flow
 -include scripts/checks.mk
+-include scripts/power.mk
 -include scripts/proofs.mk
 
 clean_flow:

@@ -58,6 +58,30 @@ module mbist_tb #(
     if (done_cycle < 0 && rst_n === 1'b1 && dut.mbist_done === 1'b1)
       done_cycle = cycle;
 
+  // ACTIVITY DUMP
+  // +vcd=FILE dumps the design and its cells' ports over +vcd_cycles= clk cycles (3000 by default), from +vcd_skip=
+  // cycles (1000 by default) after mbist_req rises, which keeps the window inside the march. The cells' ports are
+  // dumped because STA annotates activity on pins, and the only pins of a flat netlist's top are its ports.
+  initial begin
+    string vcd_file;
+    int    vcd_skip;
+    int    vcd_cycles;
+    if ($value$plusargs("vcd=%s", vcd_file)) begin
+      if (!$value$plusargs("vcd_skip=%d", vcd_skip))
+        vcd_skip = 1000;
+      if (!$value$plusargs("vcd_cycles=%d", vcd_cycles))
+        vcd_cycles = 3000;
+      wait (rst_n === 1'b1 && dut.mbist_req === 1'b1);
+      repeat (vcd_skip) @(posedge clk);
+      $dumpfile(vcd_file);
+      $dumpvars(2, dut);
+      repeat (vcd_cycles) @(posedge clk);
+      $dumpoff;
+      $display("mbist_netlist: activity dumped to %s over clk cycles %0d to %0d after mbist_req rose, done %s",
+               vcd_file, vcd_skip, vcd_skip + vcd_cycles, done_cycle < 0 ? "not yet risen" : "already risen");
+    end
+  end
+
   // PLANTED FAULTS
   // One path may match several macros, and each one that it matches gets the fault.
   string                 fault_path;

@@ -62,6 +62,23 @@ module scan_shift_tb;
   int cell_errors = 0;
   int loads = 0;
 
+  // ACTIVITY DUMP
+  // +vcd=FILE dumps the design and its cells' ports from the end of load +vcd_after_load= (1 by default) to the end of
+  // the run. The first load is left out because it shifts out flops that no load has set yet. The cells' ports are
+  // dumped because STA annotates activity on pins, and the only pins of a flat netlist's top are its ports.
+  initial begin
+    string vcd_file;
+    int    vcd_after_load;
+    if ($value$plusargs("vcd=%s", vcd_file)) begin
+      if (!$value$plusargs("vcd_after_load=%d", vcd_after_load))
+        vcd_after_load = 1;
+      wait (loads == vcd_after_load);
+      $dumpfile(vcd_file);
+      $dumpvars(2, dut);
+      $display("scan_shift: activity dumped to %s from %0.3f ns", vcd_file, $realtime);
+    end
+  end
+
   task automatic strobe();
     strobes++;
     for (int index = 0; index < OUTPUTS; index++) begin
