@@ -113,9 +113,25 @@ Resets
 Power
 -----
 
-At the workload's peak, the second phase in which both lanes traverse under a full voxel stream, the block draws 67.3 mW at TT (sign-off's ``power`` check, flow run 13). That figure counts the macros at the specification's estimates (1.5 mW per 256x128 bank and 1.0 mW per smaller macro, 12 mW together), so it is an estimate.
+The block's power was measured in three states at TT (0.7 V, 25 C) on the final netlist of flow run 13 with its
+extracted parasitics. Each figure comes from simulated activity on every pin of the netlist.
 
-Power in MBIST and in shift was not measured. No run gives their activity, and OpenSTA's vectorless propagation would represent neither the march nor the shifted data. It would also drop the gated clocks in shift, as noted under Views.
+========================= ========== ========= ================ ==========================================
+State                     Total      Macros    Leakage          Source
+========================= ========== ========= ================ ==========================================
+Workload peak             67.3 mW    45.7 mW   1.4 mW (2.1%)    sign-off ``power``, second workload phase
+MBIST march               39.5 mW    33.4 mW   1.4 mW (3.6%)    ``make test_power``, 3,000 clk cycles
+Scan shift, 100 MHz       9.9 mW     5.1 mW    1.4 mW (14.0%)   ``make test_power``, second and third loads
+========================= ========== ========= ================ ==========================================
+
+- The peak is the workload's second phase, in which both lanes traverse under a full voxel stream.
+- The MBIST window runs from 1,000 to 4,000 clk cycles after ``mbist_req`` rises, at 1.176 ns, inside the march.
+- The shift window covers the scan protocol's second and third chain loads at 10 ns. Its scan flops toggle 0.50 times
+  per shift cycle, as ATPG patterns do on average, so no correction was applied.
+- All macro figures come from the macros' typical-only Liberty views and are estimates. They stand well above the
+  specification's own estimate of 12 mW for the ten macros (1.5 mW a 256x128 bank and 1.0 mW a smaller macro), so the
+  totals and the IR drop that follows from them are on the high side. Without the macros the cells draw 21.6 mW at
+  the peak, 6.1 mW in MBIST and 4.9 mW in shift.
 
 Scan test
 ---------
