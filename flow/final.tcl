@@ -18,6 +18,7 @@ foreach corner {slow fast} {
 }
 source [file join [file dirname [info script]] skew_trim.tcl]
 trim_thresholds 72.0 4
+trim_macros 8.0 2
 
 # DATABASE AND NETLIST
 # Both are written before extraction, which drops the router's patches.
