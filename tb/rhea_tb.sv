@@ -184,8 +184,11 @@ module rhea_tb;
 
   // PACKETS INTO THE MODEL
 
+  // The trace goes through a queue of the module. As a local of this function, which is
+  // inlined into the clk process, it would be built and freed on every edge.
+  ray_record_t traced_records [$];
+
   function automatic void accept_packet(logic [127:0] packet);
-    ray_record_t records [$];
     logic [15:0] tag;
     int          steps;
     logic [2:0]  kind;
@@ -201,8 +204,9 @@ module rhea_tb;
         tag = packet[124:109];
         if (expected_records.exists(tag))
           fail($sformatf("bench reused tag %h while it is in flight", tag));
-        steps = trace_ray(packet, slots.rendered(), intervals, records);
-        expected_records[tag] = records;
+        traced_records.delete();
+        steps = trace_ray(packet, slots.rendered(), intervals, traced_records);
+        expected_records[tag] = traced_records;
         tag_ray[tag] = ray_sequence;
         ray_sequence++;
         if (measure_on) begin
@@ -565,8 +569,26 @@ module rhea_tb;
   tap_state_t tap_state;
   logic       tap_known;
   logic [3:0] tap_ir;
-  event       tap_exit1_dr;
   longint     tap_exit1_cycle;
+
+  // A TAP request, its end, the entry to Exit1-DR and the fall of trst_n all trigger this one
+  // event, and every wait on it checks its own condition again. The TAP waits also share one
+  // event control on tck. Each distinct event control costs the simulator some work in every
+  // evaluation, which is several times per clk cycle.
+  event       tap_progress;
+
+  task automatic wait_tck(logic level);
+    do
+      @(tck);
+    while (tck !== level);
+  endtask
+
+  task automatic wait_exit1_dr();
+    longint entered;
+    entered = tap_exit1_cycle;
+    while (tap_exit1_cycle == entered)
+      @(tap_progress);
+  endtask
 
   function automatic tap_state_t tap_next(tap_state_t state, logic mode);
     case (state)
@@ -595,10 +617,10 @@ module rhea_tb;
       fail("tdo changed while tck was high");
 
   task automatic tap_clock(input logic mode, input logic data_in, output logic data_out);
-    @(negedge tck);
+    wait_tck(1'b0);
     tms = mode;
     tdi = data_in;
-    @(posedge tck);
+    wait_tck(1'b1);
     data_out = tdo;
     if (tap_known && trst_n && tdo_en !== (tap_state == SHIFT_DR || tap_state == SHIFT_IR))
       fail($sformatf("tdo_en %b in TAP state %s", tdo_en, tap_state.name()));
@@ -606,7 +628,7 @@ module rhea_tb;
       tap_state = tap_next(tap_state, mode);
       if (tap_state == EXIT1_DR) begin
         tap_exit1_cycle = cycle;
-        -> tap_exit1_dr;
+        -> tap_progress;
       end
       if (tap_state == TEST_LOGIC_RESET)
         tap_ir = IR_IDCODE;
@@ -624,8 +646,6 @@ module rhea_tb;
   int             tap_requests_made;
   int             tap_completed;
   logic [63:0]    tap_result;
-  event           tap_posted;
-  event           tap_finished;
 
   task automatic tap_shift_ir(input logic [3:0] code, output logic [3:0] captured);
     logic bit_out;
@@ -668,7 +688,7 @@ module rhea_tb;
     tap_completed     = 0;
     forever begin
       while (tap_operations.size() == 0)
-        @(tap_posted);
+        @(tap_progress);
       operation = tap_operations.pop_front();
       argument  = tap_arguments.pop_front();
       length    = tap_lengths.pop_front();
@@ -689,15 +709,16 @@ module rhea_tb;
           tap_shift_dr({5'd0, argument[58:0]}, length, shifted);
         end
         TAP_TRST: begin
-          @(negedge tck);
+          wait_tck(1'b0);
           #(offset);
           trst_n = 1'b0;
+          -> tap_progress;
           tap_state = TEST_LOGIC_RESET;
           tap_ir = IR_IDCODE;
           #(TCK_PERIOD);
           trst_n = 1'b1;
           tms = 1'b0;
-          @(posedge tck);
+          wait_tck(1'b1);
           if (tap_known && tdo_en !== 1'b0)
             fail("tdo_en high in Test-Logic-Reset");
           tap_state = RUN_TEST_IDLE;
@@ -717,7 +738,7 @@ module rhea_tb;
       endcase
       tap_result = shifted;
       tap_completed++;
-      -> tap_finished;
+      -> tap_progress;
     end
   end
 
@@ -730,9 +751,9 @@ module rhea_tb;
     tap_offsets.push_back(offset);
     tap_requests_made++;
     ticket = tap_requests_made;
-    -> tap_posted;
+    -> tap_progress;
     while (tap_completed < ticket)
-      @(tap_finished);
+      @(tap_progress);
     result = tap_result;
   endtask
 
@@ -1562,7 +1583,7 @@ module rhea_tb;
       fork
         start_mbist();
         begin
-          @(tap_exit1_dr);
+          wait_exit1_dr();
           wait_cycles(offset);
           pulse_reset(RESET_CYCLES);
         end
@@ -1615,15 +1636,15 @@ module rhea_tb;
     fork
       start_mbist();
       begin
-        @(tap_exit1_dr);
-        @(posedge tck);
-        @(posedge tck);
+        wait_exit1_dr();
+        wait_tck(1'b1);
+        wait_tck(1'b1);
         @(posedge clk);
         drain_at = $realtime + 5123.5 * period_ns;
       end
     join
     while ($realtime + 2.0 * TCK_PERIOD <= drain_at)
-      @(negedge tck);
+      wait_tck(1'b0);
     pulse_trst(drain_at - $realtime - TCK_PERIOD);
     read_status(status);
     if (status !== '0)
@@ -1686,7 +1707,7 @@ module rhea_tb;
     // edge in Pause-DR. An edge that puts it clear of every clk edge is taken, so that it falls at
     // a known clk edge, and the beat and the ready are placed once Exit2-DR is reached.
     do begin
-      @(posedge tck);
+      wait_tck(1'b1);
       phase = ($realtime + 3.0 * TCK_PERIOD - period_ns / 2.0) / period_ns;
       phase = phase - $floor(phase);
     end while (phase < 0.1 || phase > 0.9);
@@ -1697,7 +1718,8 @@ module rhea_tb;
         tap_step(1'b0, 1'b0, unused);
       end
       begin
-        wait (tap_state == EXIT2_DR);
+        while (tap_state != EXIT2_DR)
+          @(tap_progress);
         run_fall_ns = $realtime + 2.0 * TCK_PERIOD;
         sync_edge = longint'($floor((run_fall_ns - period_ns / 2.0) / period_ns)) + 1;
         last_beat = sync_edge - 4;
@@ -1758,7 +1780,7 @@ module rhea_tb;
     trst_n = 1'b1;
     tap_known = 1'b0;
     for (int i = 0; i < 30; i++) begin
-      @(negedge tck);
+      wait_tck(1'b0);
       tms = noise.chance(50);
       tdi = noise.chance(50);
       scan_en = noise.chance(20);
@@ -1800,7 +1822,8 @@ module rhea_tb;
         // rst_n falls only after trst_n has cleared test_mode and two clk edges have flushed
         // its synchronizer. That synchronizer has no reset, and a random start can leave
         // test_mode set, where rst_n would bypass its own synchronizer.
-        wait (trst_n === 1'b0);
+        while (trst_n !== 1'b0)
+          @(tap_progress);
         repeat (2) @(posedge clk);
         #(0.3 * period_ns);
         rst_n = 1'b0;
@@ -1876,7 +1899,7 @@ module rhea_tb;
       fork
         start_mbist();
         begin
-          @(tap_exit1_dr);
+          wait_exit1_dr();
           wait_cycles(offset);
           pulse_reset(RESET_CYCLES);
         end
@@ -1893,7 +1916,7 @@ module rhea_tb;
       fork
         write_register(IR_SCAN_MODE, 1'b1);
         begin
-          @(tap_exit1_dr);
+          wait_exit1_dr();
           wait_cycles(offset);
           pulse_reset(RESET_CYCLES);
         end
