@@ -43,6 +43,38 @@ source [file join [file dirname [info script]] lockup.tcl]
 # which keep every net and its extracted parasitics. In run 13, 9 pins ended 2 to 22 ps over the 0.32 ns slew limit
 # at SS on the extraction after the ECO's route, so slew is repaired with 10% of margin.
 repair_design -slew_margin 10
+
+# SLEW ON THE EXTRACTION
+# repair_design prices each net on its own wire estimate. In run 15 it left net7434, whose far loads, 114 um from
+# its BUFx5, read 340 ps at SS on the extraction. Loads that still read over the limit less 10% get a buffer of their
+# own at their centre, one for each net.
+set_max_transition 288 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -no_line_splits
+set slew_report [sta::redirect_string_end]
+set_max_transition 320 [current_design]
+set slow_loads {}
+foreach line [split $slew_report \n] {
+  if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins $name]
+  if {[get_property $pin direction] ne "input"} continue
+  dict lappend slow_loads [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set dbu [$block getDbUnitsPerMicron]
+dict for {net pins} $slow_loads {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok pin_x pin_y
+    set x [expr {$x + $pin_x / double($dbu)}]
+    set y [expr {$y + $pin_y / double($dbu)}]
+  }
+  set count [llength $pins]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net] -load_pins $pins \
+    -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name slew_eco_ -net_name slew_eco_net_
+  puts "Slew on the extraction: $count loads of $net behind a buffer of their own"
+}
+
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5
