@@ -153,9 +153,10 @@ $(VIEWS)/rhea_ess_mbist.svf: $(call stamp,final,$(FINAL_KEY)) scripts/write_svf.
 	python3 scripts/write_svf.py $(VIEWS)/6_final.v $@
 
 # LAYOUT PICTURE
-# runs/layout.png is made from the final database by this target.
+# runs/layout.png is made from the final database by this target. It builds no stage, since a build from another
+# commit would otherwise be rebuilt under this checkout's stage keys.
 .PHONY: picture
-picture: $(call stamp,final,$(FINAL_KEY))
+picture: $(FLOW_BUILD)/final/6_final.odb
 	PICTURE_DB=$(FLOW_BUILD)/final/6_final.odb PICTURE_SHAPES=$(FLOW_BUILD)/final/layout_shapes.txt \
 	  $(OPENROAD) scripts/layout_picture.tcl
 	PICTURE_SHAPES=$(FLOW_BUILD)/final/layout_shapes.txt PICTURE_PNG=runs/layout.png \
@@ -169,7 +170,8 @@ worst_paths:
 	python3 scripts/worst_paths.py $(FLOW_BUILD)/signoff $(RUN) runs/worst_paths.txt
 
 # MACRO CLOCK OFFSETS
-# Each macro clock pin's offset from the registers' mean at SS and FF, on the final database and its extraction.
+# The registers' skew and each macro clock pin's offset from their mean at SS and FF, on the final database and its
+# extraction.
 .PHONY: macro_offsets
 macro_offsets:
 	mkdir -p $(FLOW_BUILD)/reports

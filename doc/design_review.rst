@@ -153,3 +153,38 @@ A reading of flow run 12's sign-off found cases R13 to R17.
      - low
      - Each stripe is ordered by clock group over windows of bands where every link stays within 36 um, and a latch still stands at every change of group.
      - own checks ``scan_chains`` and ``lockup_causes``, flow run 13
+
+Release review
+--------------
+
+A reading of flow run 13's records and of the release run found cases R18 to R21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - Run 13's record set derated macro clock arrivals against an underated register mean, in a session without the driving cell at ``clk``, and counted six of ten macros outside 60 +/- 15 ps. Read as sign-off reads skew, three miss.
+     - medium
+     - ``make macro_offsets`` reads undelayed arrivals against sign-off's own mean (353.3 ps at SS on run 13), and the timing views print their offsets the same way.
+     - ``make macro_offsets`` on flow runs 13 and 15
+   * - R19
+     - The tree steers a macro buffer to a tap up to 150 um away on its M5 estimate. Lane 1's upper context macro taps a net 141 um away, whose wire the extraction reads at 58.2 ps against 32.0 ps, and it stands 21 ps ahead of the mean instead of 60.
+     - medium
+     - The final stage swaps each macro buffer's threshold towards the target on the ECO's extraction, which left one of three misses on run 13's ECO database. A shorter reach in the tree stage is not yet tried.
+     - final stage on run 13's ECO database (runs/run15.rst); no complete flow run yet
+   * - R20
+     - The integration notes gave the peak power with the macros at the specification's 12 mW, but sign-off counts their Liberty power, 45.7 of 67.3 mW.
+     - low
+     - The notes give the macros' share of each state and mark it as an estimate. Power in MBIST and in shift is measured by ``make test_power``.
+     - sign-off ``power`` and ``make test_power``, flow run 13
+   * - R21
+     - The ECO's detailed route stops with DRT-1231 at the scan enable pin of ``u_builder.group1[2]`` in its second pass, on a net that the ECO did not change, and its retry stalls at about 480 markers against the tree's non-default rule. The ECO then takes about 90 minutes, twice its route.
+     - low
+     - The retry destroys the named net's wires, and a third route takes the marker nets without the rule. Finding pins without access before the first route is not yet tried.
+     - ECO stage of flow runs 13 to 15

@@ -32,6 +32,14 @@ Run   Date       Stage reached  WNS       TNS      Hold      Overflow   DRC    A
 13    2026-12-26 GDS and        +14.2 ps  0        +5.3 ps   0          463    14,918 um2
                  sign-off       (ECO)     (ECO)    (ECO)                (ECO
                                                                         route)
+14    2026-12-26 ECO (stopped)
+15    2026-12-26 GDS and        +27.1 ps  0        +4.8 ps   0          486    14,919 um2
+                 sign-off       (ECO)     (ECO)    (ECO)                (ECO
+                 (release 1.0)                                          route)
+16    2026-12-26 final (from    +26.6 ps  0        +5.2 ps                     14,919 um2
+                 run 15's ECO)  (final)   (final)  (final)
+17    2026-12-26 ECO (not
+                 finished)
 ===== ========== ============== ========= ======== ========= ========== ====== ============
 
 Records:
@@ -59,3 +67,11 @@ Records:
   split clock leaves without adding a level, steered every macro clock pin to 60 +/- 15 ps ahead of the registers,
   trimmed the leaves by threshold swaps on the extraction and cut the lockup latches from 1,424 to 578. Its ECO's
   detailed route stalled at 463 markers.
+- Run 14 ran the ECO with 10% of slew margin on run 13's routed database. It was stopped in the ECO's second route to
+  give the release run the cores.
+- Run 15 (run15.rst) is release 1.0: one ``make signoff`` from a fresh clone of e3a47ac. Its layout equals run 13's
+  up to the ECO.
+- Run 16 ran the final stage of 15f7595, which trims the macro clock buffers, on run 15's ECO database, with a sign-off
+  run of slack, slew, clocks and routing (run15.rst).
+- Run 17 ran the ECO of 748dc45, which buffers the loads that its extraction still reads as slow, from run 15's routed
+  database (run15.rst).

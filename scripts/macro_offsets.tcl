@@ -13,10 +13,17 @@ foreach corner {slow fast} {
 # mean, so that the figures match sign-off's. A pin without an arrival stops the report.
 set target 60.0
 set tolerance 15.0
-set means [lindex [::clock_arrival::measure clk] 2]
+lassign [::clock_arrival::measure clk] name registers means
 set out [open $::env(OFFSETS_OUT) w]
-puts $out [format "mean at SS %.1f ps, at FF %.1f ps" [sta::time_sta_ui [dict get $means slow]] \
-  [sta::time_sta_ui [dict get $means fast]]]
+foreach corner {slow fast} label {SS FF} {
+  set times {}
+  dict for {pin arrivals} $registers {
+    lappend times [dict get $arrivals $corner]
+  }
+  puts $out [format "registers at %s: %d, mean %.1f ps, skew %.1f ps" $label [llength $times] \
+    [sta::time_sta_ui [dict get $means $corner]] \
+    [sta::time_sta_ui [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]]
+}
 set pins 0
 set misses 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[ord::get_db_block] getInsts]] {
