@@ -171,3 +171,6 @@ What went unchecked
 - The DRC deck drew 59 of the die's 294 windows in this run. On run 13's GDS, which has this run's layout up to the
   ECO, ``--seed 2`` and ``--seed 3`` drew two more sets of 59 and both passed; their overlap was not counted.
 - The ECO's markers are judged only by sign-off's routing check and DRC deck.
+- The slew fix of 748dc45: run 17 ran that ECO from this run's routed database. It buffered the slow loads of six
+  nets (net7434 with 6 loads, net7432 with 8, net7817 with 4 and three nets with one load each) and was stopped in
+  its route's retry, so no extraction of it was judged.

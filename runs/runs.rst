@@ -38,8 +38,7 @@ Run   Date       Stage reached  WNS       TNS      Hold      Overflow   DRC    A
                  (release 1.0)                                          route)
 16    2026-12-26 final (from    +26.6 ps  0        +5.2 ps                     14,919 um2
                  run 15's ECO)  (final)   (final)  (final)
-17    2026-12-26 ECO (not
-                 finished)
+17    2026-12-26 ECO (stopped)
 ===== ========== ============== ========= ======== ========= ========== ====== ============
 
 Records:
@@ -74,4 +73,5 @@ Records:
 - Run 16 ran the final stage of 15f7595, which trims the macro clock buffers, on run 15's ECO database, with a sign-off
   run of slack, slew, clocks and routing (run15.rst).
 - Run 17 ran the ECO of 748dc45, which buffers the loads that its extraction still reads as slow, from run 15's routed
-  database (run15.rst).
+  database. It put buffers on six nets, net7434 among them, and hit DRT-1231 at the same pin as runs 13 to 15; it was
+  stopped in the retry's second pass when the session's time ran short, so the fix has no routed result yet.

@@ -99,7 +99,7 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 
 signoff/pending holds the slew miss of the release run.
 
-- Slew: six pins read up to 20.6 ps over the 0.32 ns limit at SS in the release run (run 13: nine, up to 21.5 ps). All six are the far loads of net7434, 114 um from its BUFx5. The ECO's `repair_design` prices each net on its own wire estimate, so neither run 13's repair nor the release's repair with 10% of margin touched that net, while the extraction read 342 ps there before the ECO. 748dc45 buffers every load that the extraction still reads over 288 ps after `repair_design`; run 17 runs it from the release's routed database; its ECO route had not finished when this record was written.
+- Slew: six pins read up to 20.6 ps over the 0.32 ns limit at SS in the release run (run 13: nine, up to 21.5 ps). All six are the far loads of net7434, 114 um from its BUFx5. The ECO's `repair_design` prices each net on its own wire estimate, so neither run 13's repair nor the release's repair with 10% of margin touched that net, while the extraction read 342 ps there before the ECO. 748dc45 buffers every load that the extraction still reads over 288 ps after `repair_design`; run 17 ran it from the release's routed database and buffered six nets, net7434 among them, but was stopped in its route, so the fix has no routed result yet.
 - Macro clock offsets: three macros miss 60 +/- 15 ps ahead of the registers' mean at SS on the release's extraction (lane 1's upper context macro at -21.5 ps, bank 3 at -82.6 ps, bank 1 at -44.8 ps), read by `make macro_offsets` as sign-off reads skew. The final stage of 15f7595 trims the macro buffers' thresholds and left only lane 1's upper context macro outside (-35.3 ps) on the release's ECO database (run 16). That macro's buffer taps a tree net 141 um away, whose wire the extraction reads 26 ps slower than the tree's estimate; a shorter reach in the tree stage is not yet tried. Setup and hold are met in every mode all the same.
 - Hold margin: the release reads +4.8 ps of hold at FF against +5.0 ps in run 12 and +5.3 ps in run 13, after the ECO's slew repair. The macro trim of run 16 read +5.2 ps in the flow's own report.
 - The ECO's detailed route stops with DRT-1231 at the scan enable pin of `u_builder.group1[2]` in runs 13 to 17, and its retry stalls at 486 router markers, which sign-off's routing check and DRC deck pass. The third route, which takes the marker nets without the tree's non-default rule, did not change the count in the release run. The ECO takes about 90 minutes.
