@@ -76,8 +76,10 @@ dict for {net pins} $slow_loads {
 }
 
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# In run 15 a margin of 5 ps on the ECO's own extraction left +4.8 ps at sign-off, whose extraction follows the
+# ECO's reroute; 6 ps covers that difference.
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 6
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 
 set locked {}
