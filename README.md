@@ -34,7 +34,7 @@ Figures are from the release run, flow run 15, built from e3a47ac, unless the ro
 | Step loop, lone ray | fixed, at most 6 cycles | 6 | sign-off `bench` |
 | Lane visits, one lane | at least 950 per 1,000 cycles | 998 | sign-off `bench` |
 | Line and branch coverage | at least 90% | 99.78% of lines and 99.78% of branches; the MBIST state decoder's default arm is not reached | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 100% (20 of 20); survivor 94 is killed by `mbist_close`; of the general survivors 26 and 32 are proved equivalent by `make mutant_proofs`, and 18 since fcfcd5b | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 100% (20 of 20); survivor 94 is killed by `mbist_close`; the four general survivors (17, 18, 26, 32) are proved equivalent by `make mutant_proofs`, 18 and 17 after the release | sign-off `mutants` |
 | Gate-level bench on the final netlist | passes | 14 of 14 items | sign-off `gatesim` |
 | MBIST on the netlist, played from the SVF protocol | under 40,000 cycles | 5,129 clk cycles from the run bit's Update-DR to done; every macro passes, and faults planted in lane 0 and lane 1's upper context macros fail those two alone | own check `mbist_netlist` |
 | Scan shift, played from the STIL protocol | passes | 13,804 output compares and 20,667 scan cell states in 3 loads as the protocol gives | own check `scan_shift` |
@@ -77,7 +77,7 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 - `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make eco` and `make final` build each stage under `build/flow/` (or `FLOW_BUILD=`). A stage is rebuilt when the content of its inputs changes, and each stage saves its database.
 - `make views` writes the hand-off views beside the final database: GDS, LEF (supply pins on M9 under the bump pads), Liberty at each corner (one session a corner), the netlist, the SPEF of each corner, an SDC for each mode, the STIL scan protocol and the SVF MBIST protocol.
 - `make checks` runs the project's own checks on the final build: the scan shift played from the STIL file, the MBIST played from the SVF file, unknown outputs after reset, SLVT share, hold buffers, scan chains, lockup latches by cause, clock slew, and the read-back of every view with the port budgets. `make checks_cases` shows each of them failing on a bad input.
-- `make mutant_proofs` proves three mutant survivors equivalent (26, 32 and 18, see Open items) and fails on three mutants that the bench catches.
+- `make mutant_proofs` proves the four mutant survivors of the general draw equivalent (17, 18, 26 and 32, see Open items) and fails on six bad inputs: three mutants that the bench catches and three broken copies of the lane, the S4 and S5 logic and the MBIST march.
 - `make test_power` measures power at TT in MBIST and in scan shift from the netlist benches' activity, and `make test_power_cases` shows it failing on a dump of the wrong scope and on a window past the march.
 - `make macro_offsets` gives each macro clock pin's offset from the registers' mean at SS and FF on the final extraction, read as sign-off reads skew.
 - `IR_DB=... IR_POWER=... IR_OUT=... openroad -exit scripts/ir_grid.tcl` is the flow's own static IR analysis, fed from the bump map (`IR_REGRID=1` rebuilds this flow's grid on a finished layout first, `IR_SHORTED` takes layers out of the resistance). `scripts/grid_tracks.tcl` gives the grid's share of the M5 to M7 tracks.
@@ -103,7 +103,7 @@ signoff/pending holds the slew miss of the release run.
 - Macro clock offsets: three macros miss 60 +/- 15 ps ahead of the registers' mean at SS on the release's extraction (lane 1's upper context macro at -21.5 ps, bank 3 at -82.6 ps, bank 1 at -44.8 ps), read by `make macro_offsets` as sign-off reads skew. The final stage of 15f7595 trims the macro buffers' thresholds and left only lane 1's upper context macro outside (-35.3 ps) on the release's ECO database (run 16). That macro's buffer taps a tree net 141 um away, whose wire the extraction reads 26 ps slower than the tree's estimate; a shorter reach in the tree stage is not yet tried. Setup and hold are met in every mode all the same.
 - Hold margin: the release reads +4.8 ps of hold at FF against +5.0 ps in run 12 and +5.3 ps in run 13, after the ECO's slew repair. The macro trim of run 16 read +5.2 ps in the flow's own report.
 - The ECO's detailed route stops with DRT-1231 at the scan enable pin of `u_builder.group1[2]` in runs 13 to 17, and its retry stalls at 486 router markers, which sign-off's routing check and DRC deck pass. The third route, which takes the marker nets without the tree's non-default rule, did not change the count in the release run. The ECO takes about 90 minutes.
-- Mutants: survivor 17 of the general draw stays unproved. It swaps which of slots 0 and 1 a ray takes after lane 1 has been idle, and a miter that relates the two lanes up to that swap was still undecided after 45 minutes. Survivors 18, 26 and 32 are proved equivalent by `make mutant_proofs` (18 after the release, fcfcd5b).
+- Mutants: sign-off still counts four survivors of the general draw, since it does not read the project's proofs. `make mutant_proofs` proves 18, 26 and 32 equivalent, and 17 (lane 1's clock gate held open by an inverted test enable) in three parts: the lane against its copy up to a swap of slots 0 and 1 (k-induction, depth 3), the S4 and S5 logic alike from any state, and the MBIST engine's protocol at lane 1 (PDR). The proof of 17 assumes a reset before use (without one, lane 1's `disp_ready` can differ from power-up), models the clock gate as an enable, and rests on two facts read from the RTL but not proved: the node store answers lane 1 the same for the same valid requests, and the block reads the lane's request fields only with `nreq_valid` and its segment data only with `seg_push`.
 - Bench time: sign-off noted that the release's runs took 41 s together, over its 40 s. c01773a cut the runs' time by 7% with every run's trace unchanged (33.7 to 29.1 s in sign-off's logs on a shared machine); no complete sign-off run has used it yet.
 - The DRC deck drew 59 of the die's 294 windows in the release run. Two further draws on run 13's GDS (`--seed 2` and `--seed 3`), whose layout equals the release's up to the ECO, passed; the windows that they share were not counted.
 - The STIL file has not been read by an ATPG tool, since none is installed, and its capture procedures are parsed but not simulated.
