@@ -176,8 +176,8 @@ A reading of flow run 13's records and of the release run found cases R18 to R21
    * - R19
      - The tree steers a macro buffer to a tap up to 150 um away on its M5 estimate. Lane 1's upper context macro taps a net 141 um away, whose wire the extraction reads at 58.2 ps against 32.0 ps, and it stands 21 ps ahead of the mean instead of 60.
      - medium
-     - The final stage swaps each macro buffer's threshold towards the target on the ECO's extraction, which left one of three misses on run 13's ECO database. A shorter reach in the tree stage is not yet tried.
-     - final stage on run 13's ECO database (runs/run15.rst); no complete flow run yet
+     - The final stage swaps each macro buffer's threshold towards the target on the ECO's extraction. In flow run 18 that left one macro of ten outside, lane 1's upper context macro at 36.0 ps ahead at SS. A shorter reach in the tree stage is not yet tried.
+     - ``make macro_offsets`` on flow run 18 (open for lane 1's upper context macro)
    * - R20
      - The integration notes gave the peak power with the macros at the specification's 12 mW, but sign-off counts their Liberty power, 45.7 of 67.3 mW.
      - low
@@ -186,5 +186,5 @@ A reading of flow run 13's records and of the release run found cases R18 to R21
    * - R21
      - The ECO's detailed route stops with DRT-1231 at the scan enable pin of ``u_builder.group1[2]`` in its second pass, on a net that the ECO did not change, and its retry stalls at about 480 markers against the tree's non-default rule. The ECO then takes about 90 minutes, twice its route.
      - low
-     - The retry destroys the named net's wires, and a third route takes the marker nets without the rule. Finding pins without access before the first route is not yet tried.
-     - ECO stage of flow runs 13 to 15
+     - The retry destroys the named net's wires, and a third route takes the marker nets without the rule, which leaves the count unchanged (486 in run 15, 482 in run 18). On run 15's ECO database 326 of the 368 markers against the rails lie on BUFx16f clock buffer pins, on wires that the ECO's routes drew. Their cause is not found, and finding pins without access before the first route is not yet tried.
+     - ECO stage of flow runs 13 to 18; sign-off ``routing`` and ``drc`` pass the markers

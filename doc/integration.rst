@@ -27,7 +27,7 @@ Row (y, um)  x = 25 um  x = 75 um  x = 125 um  x = 175 um
 - The map is ``flow/bumps.tcl``. The chip must place its bumps there, or the block's IR drop must be judged again with the chip's map, since the drop depends on where the current enters.
 - The block's M9 straps are 2 um wide with the rails alternating every 3.125 um, so any 16 um pad covers two or three straps of each rail. The abstract's supply pins are the straps under the pads of the map.
 - Each pad is modelled as points 2 um apart along each strap of its rail under the pad, within 8 um of the bump centre.
-- At the workload's peak (67.3 mW at TT, runs 13 and 15) each rail carries about 96 mA, about 16 mA a bump on average. The drop was judged at that current against 2.4% of 0.7 V, which is the specification's 3% at 1.25 times the peak. Run 15 read 1.72% on VDD and 1.81% on VSS (sign-off ``ir``), run 13 1.72% and 1.82%.
+- At the workload's peak (67.3 mW at TT, runs 13, 15 and 18) each rail carries about 96 mA, about 16 mA a bump on average. The drop was judged at that current against 2.4% of 0.7 V, which is the specification's 3% at 1.25 times the peak. Run 18 read 1.91% on VDD and 1.81% on VSS (sign-off ``ir``), run 15 1.72% and 1.81%. Run 18's worst VDD point is lane 1's upper context macro buffer, which the final stage made SLVT.
 
 Views
 -----
@@ -54,36 +54,36 @@ File                     Content
 - ASAP7 gives one set of extraction rules, so the kit has no RC corners. The SPEF of each corner is a link to the one extraction of the final database, the same parasitics that sign-off reads at every corner.
 - Each mode's SDC is written on the final database at SS from the constraints of that mode. Port delays count from the register nearest the mean clock arrival (``-reference_pin``). The macro derates in these files are those of SS (1.50 late, 0.90 early). At FF the constraints use 1.10 late and 0.72 early.
 
-The read-back (``make views_check``) reads each view with the tool that uses it. For flow run 15 it gave:
+The read-back (``make views_check``) reads each view with the tool that uses it. For flow run 18 it gave:
 
 ================== ========================================================================= ==================================================================================
-Check              Reads                                                                     Run 15
+Check              Reads                                                                     Run 18
 ================== ========================================================================= ==================================================================================
 ``views_abstract`` the LEF beside the final database                                         386 signal pins equal, 18 supply pin shapes per rail on M9
-``views_netlist``  the netlist on the cell and macro LEFs, with each corner's model and SPEF 46,443 cells, 386 ports in all three models, 458 drivers without loads unannotated
+``views_netlist``  the netlist on the cell and macro LEFs, with each corner's model and SPEF 46,471 cells, 386 ports in all three models, 458 drivers without loads unannotated
 ``views_sdc``      each mode's SDC on the netlist                                            no warning, one clock per register
 ``port_budgets``   the SS model against the budgets of the func and shift SDCs               every port within its budget
 ================== ========================================================================= ==================================================================================
 
 Run 12's abstract could only be written with the bump map moved in x onto that grid's straps (one 1.6 um strap per rail every 50 um). Run 13's grid has 2 um straps of both rails every 3.125 um, and each of its twelve pads covers three straps of its own rail.
 
-When the shift SDC is read in OpenSTA, holding ``scan_en`` at 1 disables each clock gate's CLK to GCLK arc (``report_disabled_edges``), and ``check_setup`` then counts 9,580 unconstrained endpoints behind the gates (runs 13 and 15). Sign-off times shift on the final database without this loss. The mbist SDC leaves 287 endpoints unconstrained (runs 13 and 15), which its case analysis holds constant. Chip-level timing of shift with OpenSTA must allow for the first.
+When the shift SDC is read in OpenSTA, holding ``scan_en`` at 1 disables each clock gate's CLK to GCLK arc (``report_disabled_edges``), and ``check_setup`` then counts 9,580 unconstrained endpoints behind the gates (runs 13, 15 and 18). Sign-off times shift on the final database without this loss. The mbist SDC leaves 287 endpoints unconstrained (runs 13, 15 and 18), which its case analysis holds constant. Chip-level timing of shift with OpenSTA must allow for the first.
 
 Port budgets
 ~~~~~~~~~~~~
 
-The budgets in Connection are the time outside the block. Inside, a port has the period less the setup uncertainty (35 ps) and the outside budget. ``port_budgets`` compares that share with the SS model's setup arc at each input and its clock-to-output arc at each output, at the SDC's 10 fF load. Both are moved to the mid-point of the model's shortest and longest clock tree paths, since the budgets count from the mean clock arrival at the registers. ``tdo`` and ``tdo_en`` launch on the falling edge of ``tck``, half a period into the cycle. The worst port of each interface in run 15:
+The budgets in Connection are the time outside the block. Inside, a port has the period less the setup uncertainty (35 ps) and the outside budget. ``port_budgets`` compares that share with the SS model's setup arc at each input and its clock-to-output arc at each output, at the SDC's 10 fF load. Both are moved to the mid-point of the model's shortest and longest clock tree paths, since the budgets count from the mean clock arrival at the registers. ``tdo`` and ``tdo_en`` launch on the falling edge of ``tck``, half a period into the cycle. The worst port of each interface in run 18:
 
 =================================== ============= ======= ========= ===========
 Ports                               Clock, period Outside Inside    Used at SS
 =================================== ============= ======= ========= ===========
-``vox_in_*``                        clk, 1176 ps  590 ps  551 ps    363.1 ps
-``ray_in_valid``, ``ray_in_data``   clk, 1176 ps  470 ps  671 ps    427.7 ps
-``ray_in_ready``                    clk, 1176 ps  470 ps  671 ps    504.9 ps
-``seg_out_valid``, ``seg_out_data`` clk, 1176 ps  470 ps  671 ps    508.9 ps
-``seg_out_ready``                   clk, 1176 ps  470 ps  671 ps    444.2 ps
-``vox_out_*``                       clk, 1176 ps  530 ps  611 ps    247.7 ps
-``scan_in``, ``scan_out``           clk, 10 ns    4 ns    5,965 ps  259.3 ps
+``vox_in_*``                        clk, 1176 ps  590 ps  551 ps    367.5 ps
+``ray_in_valid``, ``ray_in_data``   clk, 1176 ps  470 ps  671 ps    432.2 ps
+``ray_in_ready``                    clk, 1176 ps  470 ps  671 ps    500.5 ps
+``seg_out_valid``, ``seg_out_data`` clk, 1176 ps  470 ps  671 ps    505.6 ps
+``seg_out_ready``                   clk, 1176 ps  470 ps  671 ps    448.8 ps
+``vox_out_*``                       clk, 1176 ps  530 ps  611 ps    242.5 ps
+``scan_in``, ``scan_out``           clk, 10 ns    4 ns    5,965 ps  254.7 ps
 ``tdi``, ``tms``                    tck, 20 ns    8 ns    11,965 ps 186.2 ps
 ``tdo``, ``tdo_en``                 tck, 20 ns    8 ns    11,965 ps 10,161.4 ps
 =================================== ============= ======= ========= ===========
@@ -93,23 +93,24 @@ These shares are within 25 ps of the port slack that sign-off reports, and on th
 Clock
 -----
 
-The insertion delay below is the mean ``clk`` arrival at the registers, from the final database of flow run 15
-(release 1.0) with the functional SDC and no driving cell at the pin. The Liberty models carry the shortest and
-longest clock tree paths (rising edge, with the SDC's derates). The chip's tree should reach the block's ``clk`` pin
+The insertion delay below is the mean ``clk`` arrival at the registers, from the final database of flow run 18, with
+the functional SDC and no driving cell at the pin. The Liberty models carry the shortest and longest clock tree paths
+(rising edge, with the SDC's derates, as ``port_budgets`` reads them). The chip's tree should reach the block's ``clk`` pin
 earlier than its own registers by the mean insertion, since the port budgets count from there.
 
 ====== ============== ======================== ==============================
 Corner Mean insertion Model's clock tree paths Macro clock pins from the mean
 ====== ============== ======================== ==============================
-SS     289.0 ps       191.1 to 353.7 ps        -82.6 to -21.5 ps
-TT     220.0 ps       149.7 to 271.4 ps        not measured
-FF     181.9 ps       126.0 to 235.5 ps        -45.9 to +4.8 ps
+SS     289.0 ps       210.2 to 337.0 ps        -73.3 to -36.0 ps
+TT     220.0 ps       163.5 to 258.6 ps        not measured
+FF     181.9 ps       136.1 to 224.3 ps        -42.3 to -0.9 ps
 ====== ============== ======================== ==============================
 
 The macro offsets are read by ``make macro_offsets`` as sign-off reads skew, without derates and against the
-registers' mean. The plan clocks every macro 60 +/- 15 ps ahead of that mean at SS. The tree stage met that on its
-estimate, but on the extraction of run 15 lane 1's upper context macro stands 21.5 ps ahead at SS and 4.8 ps after the
-mean at FF, bank 3 stands 82.6 ps ahead and bank 1 44.8 ps ahead; the record of run 15 gives every macro. The offsets
+registers' mean. The plan clocks every macro 60 +/- 15 ps ahead of that mean at SS. The tree stage meets that on its
+estimate, and the final stage swaps the macro buffers' thresholds towards it on the extraction. On run 18's final
+extraction nine macros stand 52.8 to 73.3 ps ahead at SS, and lane 1's upper context macro stands 36.0 ps ahead at SS
+and 0.9 ps ahead at FF; the record of run 18 gives every macro. The offsets
 end at the macros' clock pins, since the typical-only views give no delay inside the macro, so they are estimates.
 The mean ``tck`` insertion is 104.9 ps at SS and 65.9 ps at FF.
 

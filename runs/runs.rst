@@ -39,6 +39,9 @@ Run   Date       Stage reached  WNS       TNS      Hold      Overflow   DRC    A
 16    2026-12-26 final (from    +26.6 ps  0        +5.2 ps                     14,919 um2
                  run 15's ECO)  (final)   (final)  (final)
 17    2026-12-26 ECO (stopped)
+18    2026-12-26 GDS and        +27.4 ps  0        +6.1 ps   0          482    14,921 um2
+                 sign-off       (ECO)     (ECO)    (ECO)                (ECO
+                                                                        route)
 ===== ========== ============== ========= ======== ========= ========== ====== ============
 
 Records:
@@ -75,3 +78,7 @@ Records:
 - Run 17 ran the ECO of 748dc45, which buffers the loads that its extraction still reads as slow, from run 15's routed
   database. It put buffers on six nets, net7434 among them, and hit DRT-1231 at the same pin as runs 13 to 15; it was
   stopped in the retry's second pass when the session's time ran short, so the fix has no routed result yet.
+- Run 18 (run18.rst) is one ``make signoff`` from a fresh clone of a856cd3, with the ECO's slew buffers on the
+  extraction, a 6 ps hold margin in the ECO and the final stage's macro trim. Its layout equals run 15's up to the ECO.
+  Its sign-off run, run again from b0edb5a on the same build once the first found the pending slew row stale, gave
+  SIGNOFF PASS.

@@ -4,9 +4,19 @@ Rhea-ESS is the occupancy-octree builder and empty-space skipper of a 4D ultraso
 
 The block is one flat ASAP7 level, `rhea_ess`, at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
 
-![Final layout of flow run 15, release 1.0](runs/layout.png)
+![Final layout of flow run 18](runs/layout.png)
 
-**Status: not signed off.** Release 1.0, commit e3a47ac, was built and judged from a clean checkout by one `make signoff` (flow run 15). Its complete `signoff run` passed 26 checks and failed one, slew, on the six far loads of one net, by up to 20.6 ps at SS. IR drop, clock skew, setup and hold in every mode at SS and FF, routing, the DRC deck, LVS, equivalence, the gate-level bench, coverage and mutants pass, and so do all of the project's own checks.
+**Status: signed off by flow run 18 (SIGNOFF PASS).** Release 1.0, commit e3a47ac, was judged from a clean checkout by one `make signoff` (flow run 15) and failed slew alone. Flow run 18 built a856cd3 the same way, with the ECO's slew repair on the extraction, and its complete sign-off run, started again from b0edb5a once the first found the pending slew row stale, passed every check: SIGNOFF PASS, with setup +26.9 ps and hold +6.2 ps in every mode, no slew miss, clock skew 65.8 ps and IR drop 1.91% at worst. The project's own checks ran after it on the same build.
+
+## Flow run 18
+
+Flow run 18 was one `make signoff NUM_CORES=12` from a fresh clone of a856cd3 into an empty folder, on 2026-12-26. It built every stage from synthesis to the views from 13:24 to 16:33 (ECO 101 minutes). Five minutes into the sign-off run that the target started, `electrical` failed on one item alone: signoff/pending still held the slew row of release 1.0 and no pin failed under it. That run was stopped there, the row was removed in b0edb5a, whose other changes (the proof of mutant 17 and documents) touch no stage's inputs, the clone was brought to b0edb5a, and the target's last two commands were run by hand on the same build: `signoff run signoff/rhea_ess.toml -D build=build/flow --out build/flow/signoff --record -j 14`, then `make checks`. runs/run18.rst is the record.
+
+    SIGNOFF PASS rhea_ess: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- Closed by run 18: slew (worst 0.286 ns at SS against 0.32 ns, none over in any mode or corner), hold at +6.2 ps at FF (release 1.0: +4.8 ps), and the comparison of the locked limits, which the clone now lay beside.
+- Open after run 18: lane 1's upper context macro clock pin at 36.0 ps ahead of the registers' mean at SS against 60 +/- 15 ps (nine of ten macros inside), the ECO's 482 router markers and its 101 minutes, and the items under Open items.
+- Run 18 is not a release: its sign-off ran from b0edb5a on the build of a856cd3, not from one `make signoff`. The next `make signoff` from a clean checkout of b0edb5a or later should repeat it.
 
 ## Release 1.0
 
@@ -19,11 +29,11 @@ Release 1.0 is commit e3a47ac. Its release run, flow run 15, was one `make signo
 - `lock` was N/A because the clone lay outside the folder that holds the locked limits; `signoff lock` in the working repository passed on the same `signoff/` files.
 - Two files of the release build, the ECO's log and its route log, were rewritten during the sign-off run by a stray `make picture` from the working repository, whose newer stage keys took the release build's ECO as stale. It was stopped within the ECO's route, before it wrote a database; both logs were restored from the run's own console output, and the ECO's stage key was put back with its time. The sign-off run does not read these logs; the own check `hold_buffers`, which counts the hold repairs they log, read the restored ECO log.
 
-Commits after the release, none of them in release 1.0 and none yet in a complete flow run: 950ed92 (`make macro_offsets`), e61b783 (`make test_power`), 15f7595 (macro clock trim in the final stage, run 16), c01773a (bench 7% faster), fcfcd5b (mutant 18 proved), 748dc45 (ECO buffers the loads that the extraction reads as slow, run 17).
+Commits after the release: 950ed92 (`make macro_offsets`), e61b783 (`make test_power`), 15f7595 (macro clock trim in the final stage), c01773a (bench 7% faster), fcfcd5b (mutant 18 proved), 748dc45 (ECO buffers the loads that the extraction reads as slow) and a856cd3 (ECO hold margin 6 ps) are all in flow run 18; ab1a18d (mutant 17 proved) and b0edb5a (pending emptied) came with its sign-off run.
 
 ## Targets and results
 
-Figures are from the release run, flow run 15, built from e3a47ac, unless the row says otherwise.
+Figures are from flow run 18, built from a856cd3 and signed off from b0edb5a, unless the row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -34,33 +44,33 @@ Figures are from the release run, flow run 15, built from e3a47ac, unless the ro
 | Step loop, lone ray | fixed, at most 6 cycles | 6 | sign-off `bench` |
 | Lane visits, one lane | at least 950 per 1,000 cycles | 998 | sign-off `bench` |
 | Line and branch coverage | at least 90% | 99.78% of lines and 99.78% of branches; the MBIST state decoder's default arm is not reached | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 100% (20 of 20); survivor 94 is killed by `mbist_close`; the four general survivors (17, 18, 26, 32) are proved equivalent by `make mutant_proofs`, 18 and 17 after the release | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 100% (20 of 20); survivor 94 is killed by `mbist_close`; the four general survivors (17, 18, 26, 32) are proved equivalent by `make mutant_proofs` (17 since ab1a18d), which sign-off does not count | sign-off `mutants` |
 | Gate-level bench on the final netlist | passes | 14 of 14 items | sign-off `gatesim` |
 | MBIST on the netlist, played from the SVF protocol | under 40,000 cycles | 5,129 clk cycles from the run bit's Update-DR to done; every macro passes, and faults planted in lane 0 and lane 1's upper context macros fail those two alone | own check `mbist_netlist` |
 | Scan shift, played from the STIL protocol | passes | 13,804 output compares and 20,667 scan cell states in 3 loads as the protocol gives | own check `scan_shift` |
 | Scan chains | 16 within one flop, links at most 40 um | 430 to 431 flops, longest link 38.0 um, 578 lockup latches (131 at a tree branch, 434 at a clock gate, 13 between cells of one group; 1,426 in run 12) | own checks `scan_chains`, `lockup_causes` |
 | Control outputs after reset, four-state | none unknown | none in 1,630 clk samples | own check `x_after_reset` |
-| Hand-off views read back, port budgets | every view read, every port within its budget | every view read back; the tightest port, `seg_out_valid`, uses 508.9 of its 671 ps | own check `views_check` |
-| Hold buffers | under 8% of cell area | 3.30%, 3,005 buffers | own check `hold_buffers` |
+| Hand-off views read back, port budgets | every view read, every port within its budget | every view read back; the tightest port, `seg_out_valid`, uses 505.6 of its 671 ps | own check `views_check` |
+| Hold buffers | under 8% of cell area | 3.32%, 3,027 buffers | own check `hold_buffers` |
 | SLVT share | at most 25% of cells | 17.56% | own check `slvt_share` |
-| Clock skew over flops | 80 ps at SS | 65.8 ps at SS (run 13: 68.3 ps); 61.9 ps at FF on the same extraction | sign-off `goals`; FF by `make macro_offsets` |
-| Macro clock pins, SS | 60 +/- 15 ps ahead of the registers' mean | -82.6 to -21.5 ps on the final extraction, three of ten macros outside the window (open); -73.3 to -35.3 ps with one outside after the final stage's macro trim of 15f7595 (run 16) | `make macro_offsets` |
+| Clock skew over flops | 80 ps at SS | 65.8 ps at SS (run 15: 65.8 ps); 61.8 ps at FF on the same extraction | sign-off `goals`; FF by `make macro_offsets` |
+| Macro clock pins, SS | 60 +/- 15 ps ahead of the registers' mean | -73.3 to -36.0 ps on the final extraction after the final stage's macro trim; lane 1's upper context macro (-36.0 ps) is outside the window (open), the other nine inside (run 15, without the trim: three outside) | `make macro_offsets` |
 | Clock-pin slew at TT | 60 ps | 50.5 ps at worst | sign-off `clocks` |
-| Routing | no marker, M1 to M7 | clean, 428,201 um of wire and 582,336 vias | sign-off `routing` |
-| DRC | no class beyond a stock block's | none in the 59 of 294 windows that the deck drew; 25,677 markers in rules that stock blocks break too | sign-off `drc` |
-| Setup in every mode at SS | no negative slack | +26.5 ps in func, capture and mbist (run 13: +14.1); shift +265.3 ps | sign-off `slack` |
-| Hold in every mode at FF | no negative slack | +4.8 ps (run 13: +5.3, run 12: +5.0) | sign-off `slack` |
-| Slew | 0.32 ns | 6 pins over at SS, worst 0.3406 ns, 6 at TT, none at FF (failed, pending since the release) | sign-off `electrical` |
+| Routing | no marker, M1 to M7 | clean, 428,107 um of wire and 582,458 vias | sign-off `routing` |
+| DRC | no class beyond a stock block's | none in the 59 of 294 windows that the deck drew; 25,651 markers in rules that stock blocks break too | sign-off `drc` |
+| Setup in every mode at SS | no negative slack | +26.9 ps in func, capture and mbist (run 15: +26.5); shift +265.6 ps | sign-off `slack` |
+| Hold in every mode at FF | no negative slack | +6.2 ps (run 15: +4.8, run 12: +5.0) | sign-off `slack` |
+| Slew | 0.32 ns | none over in any mode or corner, worst 0.286 ns at SS (run 15: six pins over, worst 0.3406 ns) | sign-off `electrical` |
 | LVS, equivalence, crossings | pass | pass | sign-off `lvs`, `equiv`, `rtl`, `crossings` |
-| Power, workload's second phase, TT | recorded | 67.3 mW, of which 45.7 mW in the macros' Liberty views | sign-off `power` |
+| Power, workload's second phase, TT | recorded | 67.3 mW (in run 15, 45.7 mW of it in the macros' Liberty views) | sign-off `power` |
 | Power in MBIST and in shift, TT | recorded | 39.5 mW and 9.9 mW | `make test_power` on run 13's final netlist, e61b783 |
-| Static IR drop | 2.4% at the workload's peak | VDD 1.72% (12.0 mV), VSS 1.81% (12.7 mV) | sign-off `ir` |
+| Static IR drop | 2.4% at the workload's peak | VDD 1.91% (13.4 mV), VSS 1.81% (12.7 mV) (run 15: 1.72% and 1.81%) | sign-off `ir` |
 
-Figures from the flow rest on the macros' typical-only timing views, derated as the plan describes, and are estimates. The release run read signoff/pending as committed in e3a47ac, with no row.
+Figures from the flow rest on the macros' typical-only timing views, derated as the plan describes, and are estimates. Run 18's sign-off read signoff/pending as committed in b0edb5a, with no row.
 
 ## RTL freeze and outline
 
-The RTL is frozen at b7b4c82, the last commit that changed rtl/. The full passes of flow runs 11 to 15 called for no RTL change. The worst setup path of the release run, the return select of the plan's budget section (`u_store.source_s4[2]` to lane 0's `s5_occupied[7]`), met setup by 26.5 ps, so the select register was not duplicated.
+The RTL is frozen at b7b4c82, the last commit that changed rtl/. The full passes of flow runs 11 to 18 called for no RTL change. The worst setup path of run 18, the return select of the plan's budget section (`u_store.source_s4[2]` to lane 0's `s5_occupied[7]`), met setup by 26.9 ps, so the select register was not duplicated.
 
 The frozen netlist measures 5,548.9 um2 of standard cells and 8,146.0 um2 of macros (floorplan of flow runs 10 and 11). At 54% starting utilization and an aspect of 3:2 that gives this outline:
 
@@ -92,20 +102,17 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 - doc/integration.rst: connection, supplies and bump map, views and their read-back, port budgets, clock, resets, power, and the scan and MBIST protocols.
 - doc/design_review.rst: the review findings and what covers each.
 - runs/runs.rst: every run of the flow and a record of each that decided something.
-- runs/signoff.csv: the figures of the release run's sign-off (flow run 15), written by `signoff run --record`.
-- runs/worst_paths.txt: the worst setup and hold path of each mode in flow run 15, cut from its sign-off reports by scripts/worst_paths.py (`make worst_paths RUN=15`).
+- runs/signoff.csv: the figures of flow run 18's sign-off, written by `signoff run --record`.
+- runs/worst_paths.txt: the worst setup and hold path of each mode in flow run 18, cut from its sign-off reports by scripts/worst_paths.py (`make worst_paths RUN=18`).
 
 ## Open items
 
-signoff/pending holds the slew miss of the release run.
+signoff/pending holds no row. Flow run 18 signed off from b0edb5a on the build of a856cd3; a `make signoff` from a clean checkout has not yet given SIGNOFF PASS in one go.
 
-- Slew: six pins read up to 20.6 ps over the 0.32 ns limit at SS in the release run (run 13: nine, up to 21.5 ps). All six are the far loads of net7434, 114 um from its BUFx5. The ECO's `repair_design` prices each net on its own wire estimate, so neither run 13's repair nor the release's repair with 10% of margin touched that net, while the extraction read 342 ps there before the ECO. 748dc45 buffers every load that the extraction still reads over 288 ps after `repair_design`; run 17 ran it from the release's routed database and buffered six nets, net7434 among them, but was stopped in its route, so the fix has no routed result yet.
-- Macro clock offsets: three macros miss 60 +/- 15 ps ahead of the registers' mean at SS on the release's extraction (lane 1's upper context macro at -21.5 ps, bank 3 at -82.6 ps, bank 1 at -44.8 ps), read by `make macro_offsets` as sign-off reads skew. The final stage of 15f7595 trims the macro buffers' thresholds and left only lane 1's upper context macro outside (-35.3 ps) on the release's ECO database (run 16). That macro's buffer taps a tree net 141 um away, whose wire the extraction reads 26 ps slower than the tree's estimate; a shorter reach in the tree stage is not yet tried. Setup and hold are met in every mode all the same.
-- Hold margin: the release reads +4.8 ps of hold at FF against +5.0 ps in run 12 and +5.3 ps in run 13, after the ECO's slew repair. The macro trim of run 16 read +5.2 ps in the flow's own report.
-- The ECO's detailed route stops with DRT-1231 at the scan enable pin of `u_builder.group1[2]` in runs 13 to 17, and its retry stalls at 486 router markers, which sign-off's routing check and DRC deck pass. The third route, which takes the marker nets without the tree's non-default rule, did not change the count in the release run. The ECO takes about 90 minutes.
+- Macro clock offsets: on run 18's extraction nine of ten macros stand 52.8 to 73.3 ps ahead of the registers' mean at SS, read by `make macro_offsets` as sign-off reads skew. Lane 1's upper context macro stands 36.0 ps ahead, 9 ps short of the window, although its buffer is already SLVT. The buffer taps a tree net 141 um away, whose wire the extraction reads about 26 ps slower than the tree's estimate; a shorter reach in the tree stage is not yet tried. Setup and hold are met in every mode all the same.
+- The ECO's detailed route stops with DRT-1231 at the scan enable pin of `u_builder.group1[2]` in runs 13 to 18, and its retry stalls at 482 router markers in run 18, which sign-off's routing check and DRC deck pass. Most of the markers are spacings to the rails at BUFx16f clock buffer pins, on wires that the ECO's routes drew; taking the non-default rule off their nets did not change the count, and their cause is not found. The ECO took 101 minutes in run 18.
 - Mutants: sign-off still counts four survivors of the general draw, since it does not read the project's proofs. `make mutant_proofs` proves 18, 26 and 32 equivalent, and 17 (lane 1's clock gate held open by an inverted test enable) in three parts: the lane against its copy up to a swap of slots 0 and 1 (k-induction, depth 3), the S4 and S5 logic alike from any state, and the MBIST engine's protocol at lane 1 (PDR). The proof of 17 assumes a reset before use (without one, lane 1's `disp_ready` can differ from power-up), models the clock gate as an enable, and rests on two facts read from the RTL but not proved: the node store answers lane 1 the same for the same valid requests, and the block reads the lane's request fields only with `nreq_valid` and its segment data only with `seg_push`.
-- Bench time: sign-off noted that the release's runs took 41 s together, over its 40 s. c01773a cut the runs' time by 7% with every run's trace unchanged (33.7 to 29.1 s in sign-off's logs on a shared machine); no complete sign-off run has used it yet.
-- The DRC deck drew 59 of the die's 294 windows in the release run. Two further draws on run 13's GDS (`--seed 2` and `--seed 3`), whose layout equals the release's up to the ECO, passed; the windows that they share were not counted.
+- Bench time: sign-off noted that the runs took 55 s together in run 18, over its 40 s, on a machine that ran other checks beside them (41 s in run 15, before c01773a cut the bench's time by 7%).
+- The DRC deck drew 59 of the die's 294 windows in run 18. Further draws (`--seed 2` and `--seed 3`) passed on run 13's GDS, whose layout equals run 18's up to the ECO; none was drawn on run 18's GDS.
 - The STIL file has not been read by an ATPG tool, since none is installed, and its capture procedures are parsed but not simulated.
-- Power in MBIST and in shift was measured on run 13's final netlist, not on the release's.
-- The locked limits were not compared by the release run, since its clone lay outside the folder that holds them (`lock` N/A); `signoff lock` in the working repository passed on the same files.
+- Power in MBIST and in shift was measured on run 13's final netlist (`make test_power`), not on run 18's.
