@@ -122,8 +122,8 @@ Resets
 Power
 -----
 
-The block's power was measured in three states at TT (0.7 V, 25 C) on the final netlist of flow run 13 with its
-extracted parasitics. Each figure comes from simulated activity on every pin of the netlist.
+The block's power was measured in three states at TT (0.7 V, 25 C) on the final netlist of flow run 18 with its
+extracted parasitics (run 13 gave the same figures to 0.1 mW). Each figure comes from simulated activity on every pin of the netlist.
 
 ========================= ========== ========= ================ ==========================================
 State                     Total      Macros    Leakage          Source

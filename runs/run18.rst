@@ -150,7 +150,9 @@ views_check         pass, every view read back, every port within its budget (``
 What went unchecked
 -------------------
 
-- The DRC deck drew 59 of the die's 294 windows, as in every run; no further seed was drawn on this GDS.
+- The DRC deck drew 59 of the die's 294 windows, as in every run. Two more draws on this GDS after the record,
+  ``signoff run --only drc --seed 2`` and ``--seed 3`` (59 windows each, 1,228 s and 1,383 s at ``-j 2``),
+  passed with 26,216 and 28,111 markers in rules that stock blocks break too. The draws may overlap.
 - The ECO's 482 router markers are judged only by sign-off's routing check and DRC deck. Sign-off notes that nets
   with a non-default rule are held to the LEF's spacing, not to the rule's.
 - Lane 1's upper context macro clock pin stays outside 60 +/- 15 ps at SS (-36.0 ps), an own target that sign-off
