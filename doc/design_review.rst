@@ -177,14 +177,14 @@ A reading of flow run 13's records and of the release run found cases R18 to R21
      - The tree steers a macro buffer to a tap up to 150 um away on its M5 estimate. Lane 1's upper context macro taps a net 141 um away, whose wire the extraction reads at 58.2 ps against 32.0 ps, and it stands 21 ps ahead of the mean instead of 60.
      - medium
      - The final stage swaps each macro buffer's threshold towards the target on the ECO's extraction. In flow run 18 that left one macro of ten outside, lane 1's upper context macro at 36.0 ps ahead at SS. A shorter reach in the tree stage is not yet tried.
-     - ``make macro_offsets`` on flow run 18 (open for lane 1's upper context macro)
+     - ``make macro_offsets`` on flow run 18, whose final database flow run 19 repeats byte for byte (open for lane 1's upper context macro)
    * - R20
      - The integration notes gave the peak power with the macros at the specification's 12 mW, but sign-off counts their Liberty power, 45.7 of 67.3 mW.
      - low
      - The notes give the macros' share of each state and mark it as an estimate. Power in MBIST and in shift is measured by ``make test_power``.
-     - sign-off ``power`` and ``make test_power``, flow run 13
+     - sign-off ``power``, flow runs 13, 18 and 19; ``make test_power`` on the final netlists of flow runs 13 and 18
    * - R21
      - The ECO's detailed route stops with DRT-1231 at the scan enable pin of ``u_builder.group1[2]`` in its second pass, on a net that the ECO did not change, and its retry stalls at about 480 markers against the tree's non-default rule. The ECO then takes about 90 minutes, twice its route.
      - low
-     - The retry destroys the named net's wires, and a third route takes the marker nets without the rule, which leaves the count unchanged (486 in run 15, 482 in run 18). On run 15's ECO database 326 of the 368 markers against the rails lie on BUFx16f clock buffer pins, on wires that the ECO's routes drew. Their cause is not found, and finding pins without access before the first route is not yet tried.
-     - ECO stage of flow runs 13 to 18; sign-off ``routing`` and ``drc`` pass the markers
+     - The retry destroys the named net's wires, and a third route takes the marker nets without the rule, which leaves the count unchanged (486 in run 15, 482 in runs 18 and 19). On run 15's ECO database 326 of the 368 markers against the rails lie on BUFx16f clock buffer pins, on wires that the ECO's routes drew. Their cause is not found, and finding pins without access before the first route is not yet tried.
+     - ECO stage of flow runs 13 to 19; sign-off ``routing`` and ``drc`` pass the markers

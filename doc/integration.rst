@@ -3,6 +3,8 @@ Integration notes
 
 Rhea-ESS is delivered as one hardened block with its GDS, LEF abstract, Liberty timing models for the slow, typical and fast corners, the final netlist, the SPEF of each corner and the SDC of each mode. The block has one supply pair (VDD, VSS), fed from the chip's bump mesh on M9 and M8.
 
+The figures in these notes come from flow run 18 where they name it. Flow run 19, release 1.1, rebuilt the block from a clean checkout to a final database equal to run 18's byte for byte, and its sign-off and the project's checks gave the same figures.
+
 Connection
 ----------
 

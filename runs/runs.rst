@@ -42,6 +42,9 @@ Run   Date       Stage reached  WNS       TNS      Hold      Overflow   DRC    A
 18    2026-12-26 GDS and        +27.4 ps  0        +6.1 ps   0          482    14,921 um2
                  sign-off       (ECO)     (ECO)    (ECO)                (ECO
                                                                         route)
+19    2026-12-26 GDS and        +27.4 ps  0        +6.1 ps   0          482    14,921 um2
+                 sign-off       (ECO)     (ECO)    (ECO)                (ECO
+                 (release 1.1)                                          route)
 ===== ========== ============== ========= ======== ========= ========== ====== ============
 
 Records:
@@ -82,3 +85,6 @@ Records:
   extraction, a 6 ps hold margin in the ECO and the final stage's macro trim. Its layout equals run 15's up to the ECO.
   Its sign-off run, run again from b0edb5a on the same build once the first found the pending slew row stale, gave
   SIGNOFF PASS.
+- Run 19 (run19.rst) is release 1.1: one ``make signoff`` from a fresh clone of a80a365. Its tree stage's and final
+  databases equal run 18's byte for byte, and its sign-off run gave SIGNOFF PASS with run 18's figures, the first
+  that one ``make signoff`` from a clean checkout gave.

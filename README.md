@@ -4,36 +4,26 @@ Rhea-ESS is the occupancy-octree builder and empty-space skipper of a 4D ultraso
 
 The block is one flat ASAP7 level, `rhea_ess`, at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
 
-![Final layout of flow run 18](runs/layout.png)
+![Final layout of flow run 19, release 1.1](runs/layout.png)
 
-**Status: signed off by flow run 18 (SIGNOFF PASS).** Release 1.0, commit e3a47ac, was judged from a clean checkout by one `make signoff` (flow run 15) and failed slew alone. Flow run 18 built a856cd3 the same way, with the ECO's slew repair on the extraction, and its complete sign-off run, started again from b0edb5a once the first found the pending slew row stale, passed every check: SIGNOFF PASS, with setup +26.9 ps and hold +6.2 ps in every mode, no slew miss, clock skew 65.8 ps and IR drop 1.91% at worst. The project's own checks ran after it on the same build.
+**Status: signed off. Release 1.1, commit a80a365, gave SIGNOFF PASS in one `make signoff` from a clean checkout (flow run 19), and the project's own checks passed after it.** Setup +26.9 ps and hold +6.2 ps in every mode, no slew miss, clock skew 65.8 ps and IR drop 1.91% at worst. Open items remain, listed at the end; none is a sign-off check.
 
-## Flow run 18
+## Release 1.1
 
-Flow run 18 was one `make signoff NUM_CORES=12` from a fresh clone of a856cd3 into an empty folder, on 2026-12-26. It built every stage from synthesis to the views from 13:24 to 16:33 (ECO 101 minutes). Five minutes into the sign-off run that the target started, `electrical` failed on one item alone: signoff/pending still held the slew row of release 1.0 and no pin failed under it. That run was stopped there, the row was removed in b0edb5a, whose other changes (the proof of mutant 17 and documents) touch no stage's inputs, the clone was brought to b0edb5a, and the target's last two commands were run by hand on the same build: `signoff run signoff/rhea_ess.toml -D build=build/flow --out build/flow/signoff --record -j 14`, then `make checks`. runs/run18.rst is the record.
+Release 1.1 is commit a80a365. Its release run, flow run 19, was one `make signoff NUM_CORES=12` from a fresh clone of that commit into an empty folder beside the locked limits, with nothing taken from an earlier build: synthesis, every stage to GDS, the ECO, the hand-off views, the complete sign-off run (`signoff run signoff/rhea_ess.toml --record -j 14`) and `make checks`, on 2026-12-26 and 27 from 20:11 to 01:35 (5 h 24 min; sign-off 1 h 43 min at `-j 14`). Its verdict:
 
     SIGNOFF PASS rhea_ess: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-- Closed by run 18: slew (worst 0.286 ns at SS against 0.32 ns, none over in any mode or corner), hold at +6.2 ps at FF (release 1.0: +4.8 ps), and the comparison of the locked limits, which the clone now lay beside.
-- Open after run 18: lane 1's upper context macro clock pin at 36.0 ps ahead of the registers' mean at SS against 60 +/- 15 ps (nine of ten macros inside), the ECO's 482 router markers and its 101 minutes, and the items under Open items.
-- Run 18 is not a release: its sign-off ran from b0edb5a on the build of a856cd3, not from one `make signoff`. The next `make signoff` from a clean checkout of b0edb5a or later should repeat it.
+- The layout repeats flow run 18's: the tree stage's and the final databases are equal to run 18's byte for byte, and so are the netlists, the LEF, the STIL and SVF protocols and the scan chain report. Run 18 had the same stages from a856cd3 and its sign-off run from b0edb5a, started by hand; run 19 is the first release whose one `make signoff` passed. runs/run19.rst is its record.
+- Closed by release 1.1: slew, hold at +6.2 ps (release 1.0: +4.8 ps), and a `make signoff` from a clean checkout with SIGNOFF PASS.
+- Open: lane 1's upper context macro clock pin at 36.0 ps ahead of the registers' mean at SS against the plan's 60 +/- 15 ps, the ECO's 482 router markers and its 108 minutes, and the items under Open items.
+- Commits after the release change no input of any stage: 24272d1 (power in MBIST and shift measured on run 18's netlist, two more DRC draws) and the records of this run.
 
-## Release 1.0
-
-Release 1.0 is commit e3a47ac. Its release run, flow run 15, was one `make signoff NUM_CORES=12` from a fresh clone of that commit into an empty folder, from synthesis to the views, the complete sign-off run and the project's own checks, on 2026-12-26 from 08:05 to 12:55, 4 h 50 min in all (sign-off 1 h 38 min at `-j 14`). Its verdict:
-
-    SIGNOFF FAIL rhea_ess (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-
-- Closed by the release run: static IR drop (VDD 1.72%, VSS 1.81% against 2.4%), clock skew (65.8 ps against 80 ps at SS), setup (+26.5 ps) and hold (+4.8 ps) in every mode, clean routing and DRC deck with 486 router markers left by the ECO, and the test protocols and hand-off views built by `make views` and shown by their simulations and read-back on the final netlist (`make checks`: scan shift from the STIL file, MBIST from the SVF file in 5,129 clk cycles with faults in two macros failing their bits alone, views read back within every port budget).
-- Open after the release run: slew on six pins (signoff/pending), three macro clock pins outside 60 +/- 15 ps at SS, hold at +4.8 ps against run 12's +5.0 ps, mutant 17, and the items under Open items. runs/run15.rst is the release run's record.
-- `lock` was N/A because the clone lay outside the folder that holds the locked limits; `signoff lock` in the working repository passed on the same `signoff/` files.
-- Two files of the release build, the ECO's log and its route log, were rewritten during the sign-off run by a stray `make picture` from the working repository, whose newer stage keys took the release build's ECO as stale. It was stopped within the ECO's route, before it wrote a database; both logs were restored from the run's own console output, and the ECO's stage key was put back with its time. The sign-off run does not read these logs; the own check `hold_buffers`, which counts the hold repairs they log, read the restored ECO log.
-
-Commits after the release: 950ed92 (`make macro_offsets`), e61b783 (`make test_power`), 15f7595 (macro clock trim in the final stage), c01773a (bench 7% faster), fcfcd5b (mutant 18 proved), 748dc45 (ECO buffers the loads that the extraction reads as slow) and a856cd3 (ECO hold margin 6 ps) are all in flow run 18; ab1a18d (mutant 17 proved) and b0edb5a (pending emptied) came with its sign-off run.
+Release 1.0 (commit e3a47ac, flow run 15, runs/run15.rst) failed `electrical` alone, on slew at six pins. The commits between the releases added `make macro_offsets` and `make test_power`, the macro clock trim in the final stage, a 7% faster bench, the proofs of mutants 17 and 18, the ECO's slew buffers on its extraction and its 6 ps hold margin; flow run 18 (runs/run18.rst) built them first.
 
 ## Targets and results
 
-Figures are from flow run 18, built from a856cd3 and signed off from b0edb5a, unless the row says otherwise.
+Figures are from flow run 19, release 1.1 (a80a365), unless the row says otherwise. Every figure of its sign-off equals flow run 18's except the bench's run time.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -63,14 +53,14 @@ Figures are from flow run 18, built from a856cd3 and signed off from b0edb5a, un
 | Slew | 0.32 ns | none over in any mode or corner, worst 0.286 ns at SS (run 15: six pins over, worst 0.3406 ns) | sign-off `electrical` |
 | LVS, equivalence, crossings | pass | pass | sign-off `lvs`, `equiv`, `rtl`, `crossings` |
 | Power, workload's second phase, TT | recorded | 67.3 mW (in run 15, 45.7 mW of it in the macros' Liberty views) | sign-off `power` |
-| Power in MBIST and in shift, TT | recorded | 39.5 mW and 9.9 mW (run 13: the same to 0.1 mW) | `make test_power` on run 18's final netlist, e61b783 |
+| Power in MBIST and in shift, TT | recorded | 39.5 mW and 9.9 mW (run 13: the same to 0.1 mW) | `make test_power` on run 18's final netlist, which equals run 19's, e61b783 |
 | Static IR drop | 2.4% at the workload's peak | VDD 1.91% (13.4 mV), VSS 1.81% (12.7 mV) (run 15: 1.72% and 1.81%) | sign-off `ir` |
 
-Figures from the flow rest on the macros' typical-only timing views, derated as the plan describes, and are estimates. Run 18's sign-off read signoff/pending as committed in b0edb5a, with no row.
+Figures from the flow rest on the macros' typical-only timing views, derated as the plan describes, and are estimates. Run 19's sign-off read signoff/pending as committed in a80a365, with no row.
 
 ## RTL freeze and outline
 
-The RTL is frozen at b7b4c82, the last commit that changed rtl/. The full passes of flow runs 11 to 18 called for no RTL change. The worst setup path of run 18, the return select of the plan's budget section (`u_store.source_s4[2]` to lane 0's `s5_occupied[7]`), met setup by 26.9 ps, so the select register was not duplicated.
+The RTL is frozen at b7b4c82, the last commit that changed rtl/. The full passes of flow runs 11 to 19 called for no RTL change. The worst setup path of run 19, the return select of the plan's budget section (`u_store.source_s4[2]` to lane 0's `s5_occupied[7]`), met setup by 26.9 ps, so the select register was not duplicated.
 
 The frozen netlist measures 5,548.9 um2 of standard cells and 8,146.0 um2 of macros (floorplan of flow runs 10 and 11). At 54% starting utilization and an aspect of 3:2 that gives this outline:
 
@@ -102,16 +92,16 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 - doc/integration.rst: connection, supplies and bump map, views and their read-back, port budgets, clock, resets, power, and the scan and MBIST protocols.
 - doc/design_review.rst: the review findings and what covers each.
 - runs/runs.rst: every run of the flow and a record of each that decided something.
-- runs/signoff.csv: the figures of flow run 18's sign-off, written by `signoff run --record`.
-- runs/worst_paths.txt: the worst setup and hold path of each mode in flow run 18, cut from its sign-off reports by scripts/worst_paths.py (`make worst_paths RUN=18`).
+- runs/signoff.csv: the figures of flow run 19's sign-off, written by `signoff run --record` (unchanged from run 18's).
+- runs/worst_paths.txt: the worst setup and hold path of each mode in flow run 19, cut from its sign-off reports by scripts/worst_paths.py (`make worst_paths RUN=19`).
 
 ## Open items
 
-signoff/pending holds no row. Flow run 18 signed off from b0edb5a on the build of a856cd3; a `make signoff` from a clean checkout has not yet given SIGNOFF PASS in one go.
+signoff/pending holds no row, and release 1.1 is signed off. These items are the plan's own targets or weaknesses that sign-off does not judge, and what was not run.
 
-- Macro clock offsets: on run 18's extraction nine of ten macros stand 52.8 to 73.3 ps ahead of the registers' mean at SS, read by `make macro_offsets` as sign-off reads skew. Lane 1's upper context macro stands 36.0 ps ahead, 9 ps short of the window, although its buffer is already SLVT. The buffer taps a tree net 141 um away, whose wire the extraction reads about 26 ps slower than the tree's estimate; a shorter reach in the tree stage is not yet tried. Setup and hold are met in every mode all the same.
-- The ECO's detailed route stops with DRT-1231 at the scan enable pin of `u_builder.group1[2]` in runs 13 to 18, and its retry stalls at 482 router markers in run 18, which sign-off's routing check and DRC deck pass. Most of the markers are spacings to the rails at BUFx16f clock buffer pins, on wires that the ECO's routes drew; taking the non-default rule off their nets did not change the count, and their cause is not found. The ECO took 101 minutes in run 18.
+- Macro clock offsets: on run 18's extraction, which run 19 repeats, nine of ten macros stand 52.8 to 73.3 ps ahead of the registers' mean at SS, read by `make macro_offsets` as sign-off reads skew. Lane 1's upper context macro stands 36.0 ps ahead, 9 ps short of the window, although its buffer is already SLVT. The buffer taps a tree net 141 um away, whose wire the extraction reads about 26 ps slower than the tree's estimate; a shorter reach in the tree stage is not yet tried. Setup and hold are met in every mode all the same.
+- The ECO's detailed route stops with DRT-1231 at the scan enable pin of `u_builder.group1[2]` in runs 13 to 19, and its retry stalls at 482 router markers in runs 18 and 19, which sign-off's routing check and DRC deck pass. Most of the markers are spacings to the rails at BUFx16f clock buffer pins, on wires that the ECO's routes drew; taking the non-default rule off their nets did not change the count, and their cause is not found. The ECO took 101 minutes in run 18 and 108 in run 19.
 - Mutants: sign-off still counts four survivors of the general draw, since it does not read the project's proofs. `make mutant_proofs` proves 18, 26 and 32 equivalent, and 17 (lane 1's clock gate held open by an inverted test enable) in three parts: the lane against its copy up to a swap of slots 0 and 1 (k-induction, depth 3), the S4 and S5 logic alike from any state, and the MBIST engine's protocol at lane 1 (PDR). The proof of 17 assumes a reset before use (without one, lane 1's `disp_ready` can differ from power-up), models the clock gate as an enable, and rests on two facts read from the RTL but not proved: the node store answers lane 1 the same for the same valid requests, and the block reads the lane's request fields only with `nreq_valid` and its segment data only with `seg_push`.
-- Bench time: sign-off noted that the runs took 55 s together in run 18, over its 40 s, on a machine that ran other checks beside them (41 s in run 15, before c01773a cut the bench's time by 7%).
+- Bench time: sign-off notes that the bench's runs took 48 s together in run 19 (55 s in run 18), over the 40 s above which it calls gatesim and mutants slow, on a machine that ran other checks beside them.
 - The DRC deck draws 59 of the die's 294 windows a run. On run 18's GDS the sign-off draw and two more (`signoff run --only drc --seed 2` and `--seed 3`, 26,216 and 28,111 markers in stock rules) passed, as `--seed 2` and `--seed 3` did on run 13's GDS. The draws may overlap, and no run has covered every window.
 - The STIL file has not been read by an ATPG tool, since none is installed, and its capture procedures are parsed but not simulated.
