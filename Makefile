@@ -171,13 +171,13 @@ worst_paths:
 
 # MACRO CLOCK OFFSETS
 # The registers' skew and each macro clock pin's offset from their mean at SS and FF, on the final database and its
-# extraction.
+# extraction. make checks judges the same report (macro_clock in scripts/checks.mk).
 .PHONY: macro_offsets
 macro_offsets:
 	mkdir -p $(FLOW_BUILD)/reports
 	OFFSETS_DB=$(FLOW_BUILD)/final/6_final.odb OFFSETS_SPEF=$(FLOW_BUILD)/final/6_final.spef \
-	  OFFSETS_OUT=$(FLOW_BUILD)/reports/macro_offsets.txt $(OPENROAD) scripts/macro_offsets.tcl
-	cat $(FLOW_BUILD)/reports/macro_offsets.txt
+	  OFFSETS_OUT=$(FLOW_BUILD)/reports/macro_offsets.txt $(OPENROAD) scripts/macro_offsets.tcl; \
+	  status=$$?; cat $(FLOW_BUILD)/reports/macro_offsets.txt; exit $$status
 
 # SIGN-OFF
 # Every stage is built again from synthesis before the sign-off run, which empties its own folder.

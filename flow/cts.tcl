@@ -263,8 +263,10 @@ for {set round 0} {$round < 2} {incr round} {
 # of the flops' mean at SS. That meets the macros' 50 ps hold without delay chains and gives the read path the same
 # time. Only nets that no clock gate stops and that drive no register are candidates, so the long wire lies on the
 # clock layers. The buffer, a BUFx16f, stands at the macro's clock pins, whose 25 fF each gave 290 ps of slew at TT
-# behind run 11's BUFx4f 48 um away. In run 12 a reach of 80 um left banks 2 and 3 on late nets (-19 and +26 ps),
-# so the reach is 150 um.
+# behind run 11's BUFx4f 48 um away. In run 12 a reach of 80 um left banks 2 and 3 on late nets (-19 and +26 ps).
+# A tap's wire delay grows with the square of its length, and the estimate misses more of it the longer the wire: in
+# run 19 lane 1's upper context macro took a tap 141 um away whose wire extracted 26 ps slower than its estimate and
+# left the pin 36 ps ahead, while taps of up to 110 um extracted at or under their estimates. The reach is 110 um.
 proc ungated {inst} {
   while 1 {
     set net [[$inst findITerm A] getNet]
@@ -295,6 +297,7 @@ proc arrival_at {pin} {
 
 set macro_target 60.0
 set macro_tolerance 15.0
+set macro_reach 110.0
 set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set macro_buffers {}
 set index 0
@@ -375,7 +378,7 @@ proc ranked_nets {buffer drivers goal bias} {
   dict for {net place} $drivers {
     lassign $place x y arrival
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]
-    if {$distance > 150.0} continue
+    if {$distance > $::macro_reach} continue
     lappend ranked [list [expr {abs($arrival + 40.0 + 0.39 * $distance + $bias - $goal)}] $net $distance $arrival]
   }
   return [lsort -real -index 0 $ranked]
@@ -386,7 +389,7 @@ set goal [expr {[mean_clock_arrival clk slow] - $macro_target}]
 dict for {inst buffer} $macro_buffers {
   set best [lindex [ranked_nets $buffer $drivers $goal 0.0] 0]
   if {$best eq ""} {
-    error "no ungated tree net within 150 um of [$inst getName]"
+    error "no ungated tree net within $macro_reach um of [$inst getName]"
   }
   [$buffer findITerm A] connect [lindex $best 1]
 }

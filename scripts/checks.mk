@@ -2,7 +2,8 @@
 # These cover the targets that sign-off does not measure. They judge the final build: the database that the sign-off
 # configuration names, and the netlist, scan chain report and SPEF that flow/final.tcl writes beside it. Each CHECK_
 # variable can name other files, such as the placed database.
-CHECKS := scan_shift x_after_reset mbist_netlist slvt_share hold_buffers scan_chains lockup_causes clock_slew views_check
+CHECKS := scan_shift x_after_reset mbist_netlist slvt_share hold_buffers scan_chains lockup_causes clock_slew macro_clock \
+  views_check
 CHECKS_BUILD := build/checks
 CHECK_OUT ?= $(CHECKS_BUILD)
 CHECK_CASES := $(CHECKS_BUILD)/cases
@@ -124,6 +125,15 @@ clock_slew:
 	  $(CHECK_TIMEOUT) $(OPENROAD) scripts/clock_slew.tcl | tee $(CHECK_OUT)/clock_slew.log
 	grep -qE '^clock_slew: (PASS|N/A)' $(CHECK_OUT)/clock_slew.log
 
+# MACRO CLOCK PINS
+# Every macro clock pin must stand 60 +/- 15 ps ahead of the registers' mean at SS on the extraction.
+macro_clock:
+	mkdir -p $(CHECK_OUT)
+	OFFSETS_DB=$(CHECK_ODB) OFFSETS_SPEF=$(CHECK_SPEF) OFFSETS_OUT=$(CHECK_OUT)/macro_offsets.txt \
+	  $(CHECK_TIMEOUT) $(OPENROAD) scripts/macro_offsets.tcl | tee $(CHECK_OUT)/macro_clock.log
+	cat $(CHECK_OUT)/macro_offsets.txt
+	grep -q '^macro_clock: PASS' $(CHECK_OUT)/macro_clock.log
+
 # HAND-OFF VIEWS
 # Reads the views that make views writes beside the database: the abstract against the database, the netlist on the
 # cell and macro abstracts with each corner's model and SPEF, and each mode's SDC on the netlist. The slow model's
@@ -203,6 +213,8 @@ checks_cases: $(CELL_MODELS)
 	$(call expect_failure,clock_slew,CHECK_SDCS=func=tests/cases/clock_slew_tight.sdc,^clock_slew: FAIL)
 	$(CASE_ENV) $(OPENROAD) tests/cases/lockup_causes_open_chain.tcl
 	$(call expect_failure,lockup_causes,CHECK_ODB=$(CHECK_CASES)/lockup_causes_open_chain.odb,0 scan inputs after)
+	$(CASE_ENV) $(OPENROAD) tests/cases/macro_clock_on_root.tcl
+	$(call expect_failure,macro_clock,CHECK_ODB=$(CHECK_CASES)/macro_clock_on_root.odb CHECK_SPEF=$(CHECK_SPEF),outside 60 +/- 15 ps)
 	$(MAKE) --no-print-directory views_cases
 
 # Bad views. Each case but the first is a views folder in which one view is edited.

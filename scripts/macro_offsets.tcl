@@ -49,5 +49,11 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 puts $out "$pins macro clock pins, $misses outside 60 +/- 15 ps ahead of the mean at SS"
 close $out
 if {$pins == 0} {
-  error "no macro clock pin found"
+  puts "macro_clock: FAIL, no macro clock pin found"
+  exit 1
 }
+if {$misses > 0} {
+  puts "macro_clock: FAIL, $misses of $pins macro clock pins outside 60 +/- 15 ps ahead of the register mean at SS"
+  exit 1
+}
+puts "macro_clock: PASS, $pins macro clock pins within 60 +/- 15 ps ahead of the register mean at SS"
