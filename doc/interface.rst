@@ -186,22 +186,54 @@ Bits      Field    Meaning
 15:0      entry    segment entry, else kind-specific
 ========= ======== ====================================================
 
-===== ================= ==================================================================
+===== ================= ==========================================================================================
 Kind  Record            Bits 31:0
-===== ================= ==================================================================
+===== ================= ==========================================================================================
 0     segment           exit and entry parameters
 1     ray end           0
 2     fence             0
 3     swap              bit 0: a volume was made rendered; bit 1: its slot (0 if none)
-4     volume complete   bits 7:0 volume minimum, 15:8 maximum, bit 16 slot
-5     volume skipped    bits 1:0 reason (0 no free slot, 1 cut short, 2 abandoned idle)
+4     volume complete   bits 7:0 volume minimum, 15:8 maximum, bit 16 slot, bit 31 lost (release 1.3)
+5     volume skipped    bits 1:0 reason (0 no free slot, 1 cut short, 2 abandoned idle), bit 31 lost (release 1.3)
 6     ignored packet    bits 2:0 packet kind, bits 5:3 lane mask of a lane packet as sent
 7     reserved          never sent
-===== ================= ==================================================================
+===== ================= ==========================================================================================
 
 A record, once ``seg_out_valid`` is high, stays on ``seg_out_data`` unchanged until it is accepted. Every ray ends with exactly one ray-end record. One ray's records leave in the order of the traversal. Records of different rays, and event records, may interleave in any order, except that a configuration packet's record follows every record of every earlier ray.
 
-Volume-complete and volume-skipped records come from the builder, which cannot wait. One of each kind is held. If a second event of the same kind arrives while one is held, the held one is replaced and the count of lost events is not kept. A volume takes over two million cycles, so a host that accepts records at all will not see this.
+In volume-complete and volume-skipped records, every bit of 31:0 that the table does not name is 0.
+
+Builder records
+~~~~~~~~~~~~~~~
+
+Volume-complete and volume-skipped records come from the builder, which cannot wait for ``seg_out``. Each case in the slot rules and the swap packet that sends one of these records is an event of that kind. The merge holds one record of each kind in a holding register, and every record then passes through the one port register that drives ``seg_out``. An event reaches its holding register at a fixed rising edge of ``clk``, counted from the edge that samples the beat that causes it (edge 0).
+
+=================== ============================================================================ ===========
+Event               Beat at edge 0                                                               Held from
+=================== ============================================================================ ===========
+volume complete     last beat of the volume (its 2,097,152nd)                                    edge 8
+skipped, reason 0   last beat of the volume's eighth brick (its 4,096th)                         edge 4
+skipped, reason 1   beat with ``vox_in_first`` that cuts the volume short                        edge 4
+skipped, reason 2   last beat before the idle gap, when a swap already waits for the volume      edge 65,540
+=================== ============================================================================ ===========
+
+The port register takes a record at every edge at which it is empty or its record is accepted, if any record waits. Which of the waiting records it takes (lane FIFOs, front end events and the two holding registers) is free. A record that waits alone is always taken, so with the port register empty a held record enters it one edge after it is held. At the edge at which an event reaches its holding register:
+
+- if the holding register is empty, or its record is taken into the port register at that same edge, the event is held and nothing is lost.
+- otherwise the held record is replaced by the new one. The replaced event is lost, and its record is never sent.
+
+Records of one kind therefore leave in the order of their events, and the newest event of a kind is always sent unless ``rst_n`` comes first. ``rst_n`` empties both holding registers and the port register and clears the builder's pipeline. The events that they held are dropped, and are neither sent nor counted as lost.
+
+The lost flag is bit 31 of volume-complete and volume-skipped records from release 1.3 on. It is 1 when at least one event of the same kind was lost after the event of the previous record of that kind, and before the record's own event. In exact terms, the events of each kind are numbered 1, 2, 3 and so on from the end of the last ``rst_n``. A record of event *j*, whose previous record of the same kind since that reset was of event *i* (*i* = 0 if there is none), has bit 31 = 1 when *j* > *i* + 1, and 0 otherwise. The flag does not count the lost events. It is fixed when the record enters the port register, so a loss while a record of the kind waits in the port register is reported by the next record of that kind.
+
+The cases below assume that ``seg_out_ready`` is low from the end of ``rst_n`` and that no other record waits.
+
+- The first event is held and enters the port register one edge later. The second event finds an empty holding register and is held. The third replaces the second. When the first record is accepted, the third follows with bit 31 set. Three events of a kind are the fewest that lose one.
+- With the first record in the port register and the second held, an accept at the edge at which the third event is held takes the second record into the port register at that edge. Nothing is lost, and all three records have bit 31 clear. An accept one edge later is too late. The second event is lost, and the third record has bit 31 set.
+- With a volume-skipped record in the port register, a volume-complete event is held behind it. A second volume-complete event then replaces it, so the second volume's record has bit 31 set. This takes two builds.
+- A ``rst_n`` with the first record in the port register and the second held drops both. The next event of the kind starts again as the first, and its record has bit 31 clear.
+
+Up to release 1.2, bit 31 of these records is 0 and a replaced event leaves no trace at the ports. A volume takes over two million cycles, so a host that accepts records at all will not see a loss.
 
 Rates
 -----
@@ -222,7 +254,7 @@ builder write against a lane read  the write wins; the lane's step is cancelled 
 segment against a full lane FIFO   the step is cancelled and repeated
 configuration against rays         the packet waits until every earlier ray has finished
 segment merge                      round robin between lanes and the front end's event queue; order free
-builder events against ``seg_out`` held one of each kind, never stall the builder
+builder events against ``seg_out`` held one of each kind, never stall the builder (see Builder records)
 MBIST against traffic              MBIST waits for empty lanes and an idle front end, then owns every macro
 swap against a build               the swap waits for the build, up to the idle limit above
 slot claim and swap in one cycle   the claim sees the slots as they were before the swap
@@ -245,24 +277,24 @@ TAP
 
 The TAP follows IEEE 1149.1: its state machine, a 4-bit instruction register that captures ``0001`` in Capture-IR, IDCODE selected after reset, and BYPASS for every unused code. Registers shift least significant bit first, from ``tdi`` toward ``tdo``. Update-IR and Update-DR take effect on the rising edge of ``tck`` that leaves the state.
 
-============ ============== ====== ===================================================
+============ ============== ====== ==========================================================================
 Code         Instruction    Length Data register
-============ ============== ====== ===================================================
+============ ============== ====== ==========================================================================
 0000         BYPASS         1      bypass, captures 0
-0001         IDCODE         32     ``0x1E55_0C3B``, read only
+0001         IDCODE         32     ``0x1E55_0C3B`` up to release 1.2, ``0x2E55_0C3B`` in release 1.3, read only
 0010         SCAN_MODE      1      ``test_mode``, read and write
 0011         MBIST_CTRL     1      run, read and write
 0100         MBIST_STATUS   M + 3  done, aborted, busy and fail bits, read only
 0101 to 1110 BYPASS         1      bypass, captures 0
 1111         BYPASS         1      bypass, captures 0
-============ ============== ====== ===================================================
+============ ============== ====== ==========================================================================
 
 *M* is the number of macros, ``6 + 2 * NUM_LANES``, so MBIST_STATUS has 13 bits with two lanes. Update-DR writes SCAN_MODE and MBIST_CTRL, and Capture-DR loads their present values, so a read must shift in the value to keep. Update-DR leaves IDCODE, MBIST_STATUS and the bypass register unchanged. ``trst_n`` and Test-Logic-Reset clear SCAN_MODE, MBIST_CTRL and MBIST_STATUS.
 
 ========== ====== ============ ============================================================
 Register   Bits   Field        Meaning
 ========== ====== ============ ============================================================
-IDCODE     31:28  version      1
+IDCODE     31:28  version      1 up to release 1.2, 2 in release 1.3 (see Revisions)
 IDCODE     27:12  part         ``0xE550``
 IDCODE     11:1   manufacturer ``0x61D``
 IDCODE     0      marker       1
@@ -302,3 +334,15 @@ Scan
 ~~~~
 
 SCAN_MODE with bit 0 set asserts ``test_mode``. In ``test_mode`` the ``rst_n`` pin drives the ``clk`` domain's reset directly, and ``scan_en`` enables the clock gates. ``test_mode`` is meant to be static while scan patterns run. The scan protocol is given in the integration notes.
+
+Revisions
+---------
+
+Release 1.3 is release 1.2 with ECO 1, a change made in metal alone. The host or the chip's test program tells the two apart by the version field of IDCODE. Everything else in this document holds for both.
+
+============== =============== ======= ===============================================================
+Release        IDCODE          Version Bit 31 of volume-complete and volume-skipped records
+============== =============== ======= ===============================================================
+1.2 and before ``0x1E55_0C3B`` 1       0
+1.3            ``0x2E55_0C3B`` 2       lost flag (see Builder records)
+============== =============== ======= ===============================================================
