@@ -185,6 +185,7 @@ macro_offsets:
 -include scripts/checks.mk
 -include scripts/power.mk
 -include scripts/proofs.mk
+include eco/eco.mk
 
 clean_flow:
 	rm -rf $(FLOW_BUILD)/keys $(FLOW_BUILD)/synth $(FLOW_BUILD)/final $(FLOW_BUILD)/eco $(FLOW_BUILD)/objects \
