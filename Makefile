@@ -145,12 +145,15 @@ $(VIEWS)/rhea_ess_%.lib: $(call stamp,final,$(FINAL_KEY)) $(VIEWS)/rhea_ess_%.sp
 
 # TEST PROTOCOLS
 # The scan protocol is written from the final stage's scan chain report, and the MBIST protocol counts the macros
-# of the final netlist.
+# of the final netlist. The MBIST protocol and the reset check expect the IDCODE that the build's own TAP RTL
+# declares, so a build from patched RTL names its copy here.
+TAP_RTL ?= $(filter %/tap_ctrl.sv,$(RTL))
+
 $(VIEWS)/rhea_ess.stil: $(call stamp,final,$(FINAL_KEY)) scripts/write_stil.py
 	python3 scripts/write_stil.py $(VIEWS)/scan_chains.tsv $(VIEWS)/6_final.v $@
 
-$(VIEWS)/rhea_ess_mbist.svf: $(call stamp,final,$(FINAL_KEY)) scripts/write_svf.py
-	python3 scripts/write_svf.py $(VIEWS)/6_final.v $@
+$(VIEWS)/rhea_ess_mbist.svf: $(call stamp,final,$(FINAL_KEY)) scripts/write_svf.py scripts/tap_idcode.py $(TAP_RTL)
+	python3 scripts/write_svf.py $(VIEWS)/6_final.v $(TAP_RTL) $@
 
 # LAYOUT PICTURE
 # runs/layout.png is made from the final database by this target. It builds no stage, since a build from another

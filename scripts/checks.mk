@@ -16,6 +16,7 @@ CHECK_STIL ?= $(dir $(CHECK_ODB))rhea_ess.stil
 CHECK_SVF ?= $(dir $(CHECK_ODB))rhea_ess_mbist.svf
 CHECK_SPEF ?= $(wildcard $(dir $(CHECK_ODB))6_final.spef)
 CHECK_HOLD_LOGS ?= $(FLOW_BUILD)/logs/4_cts.log $(FLOW_BUILD)/logs/5_route.log $(FLOW_BUILD)/logs/6_eco.log
+CHECK_TAP_RTL ?= $(TAP_RTL)
 
 .PHONY: checks checks_cases $(CHECKS)
 
@@ -60,11 +61,13 @@ scan_shift: $(CELL_MODELS) $(CHECK_NETLIST)
 	grep -q '^scan_shift: PASS' $(CHECK_OUT)/scan_shift.log
 
 # UNKNOWN OUTPUTS AFTER RESET
-# Reads the netlist and the macro models.
+# Reads the netlist, the macro models and the IDCODE that the TAP's RTL declares.
 x_after_reset: $(CELL_MODELS) $(CHECK_NETLIST)
 	mkdir -p $(CHECK_OUT)/x_after_reset
+	python3 scripts/tap_idcode.py $(CHECK_TAP_RTL) > $(CHECK_OUT)/x_after_reset/idcode.txt
 	$(call compile,$(CHECK_OUT)/x_after_reset/sim,x_after_reset_tb)
-	$(CHECK_TIMEOUT) vvp -n $(CHECK_OUT)/x_after_reset/sim | tee $(CHECK_OUT)/x_after_reset.log
+	$(CHECK_TIMEOUT) vvp -n $(CHECK_OUT)/x_after_reset/sim +idcode=$$(cat $(CHECK_OUT)/x_after_reset/idcode.txt) \
+	  | tee $(CHECK_OUT)/x_after_reset.log
 	grep -q '^x_after_reset: PASS' $(CHECK_OUT)/x_after_reset.log
 
 # MBIST ON THE NETLIST
@@ -200,6 +203,11 @@ checks_cases: $(CELL_MODELS)
 	  CHECK_SCAN_REPORT=$(CHECK_SCAN_REPORT),has no lockup latch)
 	$(CASE_ENV) $(OPENROAD) tests/cases/x_after_reset_cut_reset.tcl
 	$(call expect_failure,x_after_reset,CHECK_NETLIST=$(CHECK_CASES)/x_after_reset_cut_reset.v,^x_after_reset: FAIL)
+	sed -f tests/cases/tap_other_idcode.sed $(CHECK_TAP_RTL) > $(CHECK_CASES)/tap_other_idcode.sv
+	$(call expect_failure,x_after_reset,CHECK_TAP_RTL=$(CHECK_CASES)/tap_other_idcode.sv,IDCODE read)
+	sed -f tests/cases/tap_no_idcode.sed $(CHECK_TAP_RTL) > $(CHECK_CASES)/tap_no_idcode.sv
+	! python3 scripts/tap_idcode.py $(CHECK_CASES)/tap_no_idcode.sv 2> $(CHECK_CASES)/tap_no_idcode.log
+	grep -q '0 times' $(CHECK_CASES)/tap_no_idcode.log && echo "tap_idcode: failed as expected (no IDCODE_VALUE)"
 	$(call expect_failure,mbist_netlist,MBIST_ARGS='$(shell cat tests/cases/mbist_stuck_bank2.args)',FAIL$(comma) fail bits)
 	sed -f tests/cases/svf_wrong_status.sed $(CHECK_SVF) > $(CHECK_CASES)/svf_wrong_status.svf
 	$(call expect_failure,mbist_netlist,CHECK_SVF=$(CHECK_CASES)/svf_wrong_status.svf,FAIL$(comma) MBIST_STATUS flags)

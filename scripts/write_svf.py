@@ -3,12 +3,13 @@ import math
 import re
 import sys
 
+from tap_idcode import read_idcode
+
 # TAP
 IR_LENGTH = 4
 IR_CAPTURE = 0b0001
 IR_MBIST_CTRL = 0b0011
 IR_MBIST_STATUS = 0b0100
-IDCODE = 0x1E550C3B
 STATUS_FLAGS = ["done", "aborted", "busy"]
 
 # RUN LENGTH
@@ -36,10 +37,15 @@ def macro_names(count):
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("write_svf: usage: write_svf.py NETLIST OUTPUT")
+    if len(sys.argv) != 4:
+        print("write_svf: usage: write_svf.py NETLIST TAP_RTL OUTPUT")
         sys.exit(1)
-    netlist, output = sys.argv[1:]
+    netlist, tap_rtl, output = sys.argv[1:]
+    try:
+        idcode = read_idcode(tap_rtl)
+    except (OSError, ValueError) as error:
+        print(f"write_svf: {error}")
+        sys.exit(1)
     with open(netlist) as file:
         count = sum(1 for line in file if re.match(r"\s*(fakeram|fakeregfile)\w* ", line))
     names = macro_names(count)
@@ -68,7 +74,7 @@ def main():
     put("STATE IDLE;")
     put("")
     put("! IDCODE, selected by the reset")
-    put(f"SDR 32 TDI (00000000) TDO {hexadecimal(IDCODE, 32)} MASK (FFFFFFFF);")
+    put(f"SDR 32 TDI (00000000) TDO {hexadecimal(idcode, 32)} MASK (FFFFFFFF);")
     put("")
     put("! MBIST_CTRL: run = 1 starts the march. Capture-IR gives 01 in the two low bits.")
     put(f"SIR {IR_LENGTH} TDI {hexadecimal(IR_MBIST_CTRL, IR_LENGTH)} TDO {hexadecimal(IR_CAPTURE, IR_LENGTH)} "

@@ -107,6 +107,7 @@ module x_after_reset_tb;
 
   // STIMULUS
   logic [63:0] captured;
+  logic [31:0] idcode;
   logic        ray_end_seen = 1'b0;
 
   always @(posedge clk) begin
@@ -115,6 +116,10 @@ module x_after_reset_tb;
   end
 
   initial begin
+    if (!$value$plusargs("idcode=%h", idcode)) begin
+      $display("x_after_reset: FAIL, no +idcode=HEX from the TAP's RTL");
+      $fatal(1);
+    end
     {rst_n, trst_n, tms, tdi, scan_en, scan_in} = 'x;
     {vox_in_valid, vox_in_first, vox_in_data} = 'x;
     {ray_in_valid, ray_in_data, seg_out_ready} = 'x;
@@ -151,9 +156,9 @@ module x_after_reset_tb;
     // TAP READS
     tap_reset();
     shift_dr('0, 32, captured);
-    if (captured[31:0] !== 32'h1E55_0C3B) begin
+    if (captured[31:0] !== idcode) begin
       errors++;
-      $display("x_after_reset: IDCODE read %h", captured[31:0]);
+      $display("x_after_reset: IDCODE read %h, the RTL declares %h", captured[31:0], idcode);
     end
     shift_ir(IR_BYPASS);
     shift_dr(64'h1, 2, captured);
