@@ -183,3 +183,10 @@ The tester must:
 On the final netlists of flow runs 13 and 15, done rises 5,129 ``clk`` cycles after the Update-DR that writes run (check ``mbist_netlist``, which also plants a fault in two macros and expects exactly their two fail bits).
 
 The run clears every volume slot and the rendered volume. Send a new volume and a swap before rays are traced again.
+
+Revision
+--------
+
+Release 1.3 is release 1.2 with ECO 1, made in metal alone, so the two have the same pins, outline and cell placement. The chip's test program or boot code tells them apart by reading IDCODE over the TAP. After ``trst_n`` or Test-Logic-Reset the instruction register holds IDCODE, so 32 cycles of Shift-DR give the register, least significant bit first. Bits 31:28 are the version, 1 on release 1.2 (``0x1E55_0C3B``) and 2 on release 1.3 (``0x2E55_0C3B``). On a chain of several devices the other devices' registers are shifted past as for any 1149.1 read.
+
+Release 1.2 always leaves bit 31 of volume-complete and volume-skipped records at 0, so software that relies on the lost flag should check for version 2 first. The MBIST protocol that ``make views`` writes expects the IDCODE of the RTL that the build was made from.
