@@ -169,3 +169,26 @@ Verification
 ------------
 
 The reference model (``model/``) was written from the interface document before the RTL. The top-level testbench was written from the same document by an engineer who did not write the RTL. It checks every port in every cycle where the interface states a value, and every record bit for bit against the model.
+
+Release 1.3 bench
+~~~~~~~~~~~~~~~~~
+
+ECO 1 changes the bench and the model by the patches ``eco/tb.patch`` and ``eco/model.patch``, which make applies to a copy of ``tb/`` and ``model/``. The bench expects IDCODE ``0x2E55_0C3B``. Its scoreboard checks the lost flag of every volume-complete and volume-skipped record in every run. A record with the flag clear must be the oldest waiting event of its kind, and one with the flag set must be a later one, so that the events ahead of it were lost. Among equal records a flagged one is taken to be the newest event held before the record entered the port register.
+
+Three directed runs are added and one is extended. The ECO's design file adds ``+test=lost_skip``, ``+test=lost_accept`` and ``+test=lost_reset`` to the bench's plusargs. The new runs send no rays, so no other record competes for the port register. Each of their events is a volume cut short one brick after it claims a slot, 4,608 beats.
+
+=============== ==================================================================================================
+Run             What it shows
+=============== ==================================================================================================
+``lost_skip``   Two, three and four skipped events with ``seg_out_ready`` low give the flags 0 0, 0 1 and 0 1. With
+                ``seg_out_ready`` high each record is shown six cycles after the beat that cuts its volume.
+``lost_accept`` The first record is accepted once, from two edges before to two edges after the edge at which the
+                third event is held. Up to that edge nothing is lost. From one edge later the second event is lost
+                and the third record is flagged.
+``lost_reset``  ``rst_n`` comes after a replacement, with two records waiting, and between an event's beat and its
+                hold edge. Nothing from before a reset is sent or reported, and the count starts again.
+``throughput``  The run now opens with two full builds behind a parked skipped record. Only the second build's
+                volume-complete record leaves, with the flag set.
+=============== ==================================================================================================
+
+The ``throughput`` run grows by one build, about 2.1 million cycles, and each new run takes under half a second.
