@@ -20,11 +20,11 @@ SYNTH_KEY := $(call hash,$(RTL) flow/config.mk flow/synth.tcl) $(DONT_USE_CELLS)
 SYNTH_KEY := $(firstword $(shell echo '$(SYNTH_KEY)' | sha256sum))
 FLOORPLAN_KEY := $(firstword $(shell echo '$(SYNTH_KEY) $(call hash,flow/settings.tcl flow/setup.tcl flow/floorplan.tcl)' | sha256sum))
 PDN_KEY := $(firstword $(shell echo $(FLOORPLAN_KEY) $(call hash,flow/pdn.tcl flow/pdn_grid.tcl) | sha256sum))
-PLACE_KEY := $(firstword $(shell echo '$(PDN_KEY) $(call hash,flow/place.tcl flow/scan.tcl flow/scan_report.tcl constraints/*.sdc) $(DONT_USE_CELLS)' | sha256sum))
+PLACE_KEY := $(firstword $(shell echo '$(PDN_KEY) $(call hash,flow/place.tcl flow/spares.tcl flow/scan.tcl flow/scan_report.tcl flow/spare_map.tcl constraints/*.sdc) $(DONT_USE_CELLS)' | sha256sum))
 CTS_KEY := $(firstword $(shell echo $(PLACE_KEY) $(call hash,flow/corners.tcl flow/clock_trim.tcl flow/cts.tcl) | sha256sum))
 ROUTE_KEY := $(firstword $(shell echo $(CTS_KEY) $(call hash,flow/route.tcl) | sha256sum))
 ECO_KEY := $(firstword $(shell echo $(ROUTE_KEY) $(call hash,flow/extract.tcl flow/eco.tcl flow/lockup.tcl flow/scan_report.tcl) | sha256sum))
-FINAL_KEY := $(firstword $(shell echo $(ECO_KEY) $(call hash,flow/final.tcl flow/skew_trim.tcl flow/scan_report.tcl) | sha256sum))
+FINAL_KEY := $(firstword $(shell echo $(ECO_KEY) $(call hash,flow/final.tcl flow/skew_trim.tcl flow/scan_report.tcl flow/spare_map.tcl) | sha256sum))
 
 stamp = $(FLOW_BUILD)/keys/$(1)-$(2)
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit

@@ -6,6 +6,9 @@ set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 # CORNERS
 # Setup is repaired at SS and hold at FF in one session. The macros have one typical view, read at both.
 source $platform/liberty_suppressions.tcl
+# The spare gates are dont_touch and get their supplies when they are placed, so global_connect's note on each is
+# left out.
+suppress_message ODB 383
 define_corners slow fast
 foreach corner {slow fast} tag {SS FF} {
   foreach vt $::env(ASAP7_USE_VT) {

@@ -48,3 +48,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 source [file join [file dirname [info script]] scan_report.tcl]
 write_scan_report $final/scan_chains.tsv
+
+# The tree, routing and ECO stages move cells by a few sites, so the spare map of record is this one.
+source [file join [file dirname [info script]] spare_map.tcl]
+write_spare_map $final/spares.tsv

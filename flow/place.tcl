@@ -56,6 +56,11 @@ buffer_ports
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
+# SPARE CELLS
+# The groups take their places among the globally placed cells, and their flops are legalized and stitched with
+# the rest.
+source [file join [file dirname [info script]] spares.tcl]
+
 # SCAN CHAINS
 # Global placement leaves some cells over the macros, which legalization moves by up to the width of a macro. The
 # chains are stitched on legal locations, so that their links stay as short as the stitch planned them.
@@ -89,9 +94,11 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
 report_design_area > $reports/4_place_area.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.rpt
 
-# SCAN REPORT
+# SCAN REPORT AND SPARE MAP
 source [file join [file dirname [info script]] scan_report.tcl]
 write_scan_report $reports/scan_chains.tsv
+source [file join [file dirname [info script]] spare_map.tcl]
+write_spare_map $reports/spares.tsv
 
 # UNCONSTRAINED ENDPOINTS
 sta::redirect_string_begin

@@ -17,3 +17,4 @@ set pin_layer_vertical M5
 
 # PLACEMENT
 set place_density 0.62
+set spare_pitch 24.0                      ;# between neighbouring spare groups

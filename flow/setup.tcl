@@ -5,6 +5,9 @@ source [file join [file dirname [info script]] settings.tcl]
 
 # LIBRARIES
 source $platform/liberty_suppressions.tcl
+# The spare gates are dont_touch and get their supplies when they are placed, so global_connect's note on each is
+# left out.
+suppress_message ODB 383
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $::env(ASAP7_USE_VT) {
   set tag [string range $vt 0 end-2]
