@@ -215,6 +215,12 @@ check_floorplan_cases: place
 	! CHECK_SETTINGS=tests/cases/floorplan_wrong_settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
 	$(OPENROAD) tests/cases/floorplan_wrong_macro.tcl
 	! CHECK_PLACED=$(FLOW_BUILD)/tests/floorplan_wrong_macro.odb $(OPENROAD) scripts/check_floorplan.tcl
+	$(OPENROAD) tests/cases/spares_open_group.tcl
+	! CHECK_PLACED=$(FLOW_BUILD)/tests/spares_open_group.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  | tee $(FLOW_BUILD)/tests/spares_open_group.log
+	grep -q '^FAIL spares/groups' $(FLOW_BUILD)/tests/spares_open_group.log
+	grep -q '^FAIL spares/ties' $(FLOW_BUILD)/tests/spares_open_group.log
+	grep -q '^FAIL spares/supplies' $(FLOW_BUILD)/tests/spares_open_group.log
 
 # CONTINUOUS INTEGRATION
 # The README's test command: the bench, mutants and coverage on RTL, the flow through placement, the early sign-off

@@ -132,6 +132,83 @@ foreach inst [$block getInsts] {
 }
 expect keepout/cells [expr {![llength $intruders]}] "[llength $intruders] cells within $macro_halo um of a macro [lrange $intruders 0 4]"
 
+# SPARE GROUPS
+# Every group holds the planned cells. Gates and tie cells are dont_touch and take their inputs from their own
+# group's ties, the flops are not dont_touch and have D tied low, every spare cell is on both supplies, and none
+# sits in a pin channel.
+set planned_group {AOI22x1 BUFx4 INVx2 INVx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 OAI22x1 SDFH SDFH TIEHIx1 TIELOx1}
+set groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+    dict lappend groups $group $inst
+  }
+}
+set channels [list [list [right_of $pair] [left_of $bank0]] [list [right_of $bank1] [left_of $bank2]]]
+set row_bottom [[[$block findInst $pair] getBBox] yMin]
+set incomplete {}
+set touchable {}
+set wrong_ties {}
+set unsupplied {}
+set in_channels {}
+set spare_cells 0
+set spare_area 0.0
+dict for {group members} $groups {
+  set kinds [lsort [lmap inst $members {regsub {^(SDFH)x\d.*|_ASAP7_75t_\w+$} [[$inst getMaster] getName] {\1}}]]
+  if {$kinds ne $planned_group} {
+    lappend incomplete "$group ($kinds)"
+  }
+  foreach inst $members {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    set flop [string match SDFH* [$master getName]]
+    incr spare_cells
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$inst isDoNotTouch] == $flop} {
+      lappend touchable $name
+    }
+    foreach iterm [$inst getITerms] {
+      set supply [[$iterm getMTerm] getSigType]
+      if {$supply in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $supply)} {
+        lappend unsupplied "$name/[[$iterm getMTerm] getName]"
+      }
+      if {![$iterm isInputSignal] || ($flop && [[$iterm getMTerm] getName] ne "D")} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![regexp "^spare_${group}_(low|high)\$" [$net getName] -> level] ||
+          ($flop && $level ne "low")} {
+        lappend wrong_ties "$name/[[$iterm getMTerm] getName]"
+      }
+    }
+    set box [$inst getBBox]
+    foreach channel $channels {
+      lassign $channel west east
+      if {[microns [$box xMax]] > $west && [microns [$box xMin]] < $east && [$box yMax] > $row_bottom} {
+        lappend in_channels $name
+      }
+    }
+  }
+}
+expect spares/groups [expr {[dict size $groups] && ![llength $incomplete]}] \
+  "[dict size $groups] groups, [llength $incomplete] not as planned [lrange $incomplete 0 1]"
+expect spares/dont_touch [expr {![llength $touchable]}] \
+  "[llength $touchable] spare gates not dont_touch or flops dont_touch [lrange $touchable 0 4]"
+expect spares/ties [expr {![llength $wrong_ties]}] \
+  "[llength $wrong_ties] spare inputs off their group's ties [lrange $wrong_ties 0 4]"
+expect spares/supplies [expr {![llength $unsupplied]}] \
+  "[llength $unsupplied] spare supply pins off VDD and VSS [lrange $unsupplied 0 4]"
+expect spares/channels [expr {![llength $in_channels]}] \
+  "[llength $in_channels] spare cells in a pin channel [lrange $in_channels 0 4]"
+
+set cells 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+  incr cells
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+puts [format "spares: %d of %d cells (%.2f%%), %.1f of %.1f um2 of cell area (%.2f%%)" $spare_cells $cells \
+  [expr {100.0 * $spare_cells / $cells}] $spare_area $cell_area [expr {100.0 * $spare_area / $cell_area}]]
+
 # PIN SIDES AND LAYERS
 proc side_of {bterm} {
   set box [$bterm getBBox]
