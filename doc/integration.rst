@@ -184,6 +184,44 @@ On the final netlists of flow runs 13 and 15, done rises 5,129 ``clk`` cycles af
 
 The run clears every volume slot and the rendered volume. Send a new volume and a swap before rays are traced again.
 
+Spare cells
+-----------
+
+The layout carries 29 groups of spare cells, so that a later fix can be made in metal alone. ``flow/spares.tcl`` places them after global placement and spreads them evenly over the standard-cell area: the west and east columns beside the macro row and the south band, including the strips between the lane register files and the macro row. No group lies on a macro, in a macro's 2 um halo or in the two 12 um pin channels, which are left to the hold buffers of the macro pins. The stage finds the macros, halos, channels and blockages in the database, gives one group to each hexagon of 24 um pitch on the 14,437 um2 of standard-cell area that remains, and spreads the groups with Lloyd's iterations. Neighbouring groups then stand 18.8 to 24.9 um apart, and no point of the standard-cell area is more than 21.4 um from a group.
+
+Each group holds 13 cells of the primary threshold (LVT):
+
+=========== ===== ============================= ==========
+Cell        Count Inputs                        dont_touch
+=========== ===== ============================= ==========
+``INVx2``   2     low tie                       yes
+``NAND2x1`` 2     low tie                       yes
+``NOR2x1``  2     high tie                      yes
+``AOI22x1`` 1     low tie                       yes
+``OAI22x1`` 1     high tie                      yes
+``BUFx4``   1     low tie                       yes
+``TIELOx1`` 1     drives ``spare_<group>_low``  yes
+``TIEHIx1`` 1     drives ``spare_<group>_high`` yes
+``SDFHx1``  2     D on the low tie              no
+=========== ===== ============================= ==========
+
+- Instances are named ``spare_<group>_<cell>``, where the cell is ``inv_0``, ``inv_1``, ``nand_0``, ``nand_1``, ``nor_0``, ``nor_1``, ``aoi``, ``oai``, ``buf``, ``tielo``, ``tiehi``, ``flop_0`` or ``flop_1``. Groups are numbered from the south-west corner, band by band.
+- Gate outputs are left open. Each gate's inputs are tied so that its series transistors are off, which keeps the leakage low.
+- The gates, the tie cells and the tie nets are dont_touch, so no repair removes, resizes or buffers them. The flops are not, since the tree builder must connect their clock pins, so repair may size them like any other flop.
+- The flop is the scan flop that the registers use (``SDFHx1_ASAP7_75t_L``). It is clocked from ``clk`` ahead of every clock gate and has SE on ``scan_en``. The chain stitch takes it like any other scan cell, in placement order, so in shift it carries chain data and in capture it loads 0.
+- The 377 spare cells are 0.89% of the 42,223 cells of the placed design, and their 48.6 um2 is 0.79% of its 6,120 um2 of cell area. The outline is unchanged (200.0 x 133.9 um, 26,786 um2).
+
+With the spare flops the placed design has 16 chains of 434 or 435 flops, 568 lockup latches (577 without spares) and no link over 38.0 um. These figures come from placement, and the final database's figures come with the next full run.
+
+The final stage writes ``spares.tsv`` beside the final database, with one line a spare cell: its group, the group's place (the mean of its cells' centres), the instance, the cell, the cell's centre in um and whether it is dont_touch. The placement stage writes the same map into its reports folder. The tree, routing and ECO stages move cells by a few sites, so a fix must read the final map.
+
+A metal-only fix uses the spares as follows:
+
+- It takes gates from the groups nearest the logic that it changes. A gate is taken off dont_touch and its inputs are disconnected from the tie net and wired to the fix's nets. Inputs that the fix does not need stay on a tie, so a NAND2 used as an inverter takes its second input from the high tie.
+- A changed constant, such as an IDCODE bit, is taken from a group's TIEHI or TIELO.
+- A spare flop is used by changing its D alone, from the low tie to the new logic, and the fix reads its QN. Its clock, SE, SI and place in its chain stay, so the chains, their lockup latches and the scan protocol stay as they are. The flop has no reset, so a register that needs one gates its D with the reset.
+- Every changed net is routed in M1 to M7. No cell is added, moved or resized, and M8, M9 and the V7 and V8 cuts do not change.
+
 Revision
 --------
 
