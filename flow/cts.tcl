@@ -22,6 +22,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SPARE FLOP CLOCK PINS
+# The spare flops are few and spread over the whole core. As sinks of the builder they gave the register tree a third
+# level, which the trims below left at 179 ps of skew. Their clock pins are taken off before the tree is built, and
+# each joins the leaf of the nearest flop that no clock gate drives afterwards, so they stay on the free-running tree.
+set spare_pins [lmap inst [$block getInsts] {
+  expr {[regexp {^spare_\d+_flop_\d+$} [$inst getName]] ? [$inst findITerm CLK] : [continue]}
+}]
+foreach iterm $spare_pins {
+  $iterm disconnect
+}
+
 # TREES
 # The tree builder puts the clock gates on its macro tree and by default groups them four to a leaf within 168 um,
 # so gates whose branches differ share one arrival. A 10 um limit lets it balance each gate's branch on its own.
@@ -34,6 +45,37 @@ set_propagated_clock [all_clocks]
 # they moved up to 13 um after the tree had been balanced, so they are legalized first.
 detailed_placement
 estimate_parasitics -placement
+
+source [file join [file dirname [info script]] clock_trim.tcl]
+
+proc gated_leaf {net} {
+  set inst [[driver_of $net] getInst]
+  while {[string match BUF* [[$inst getMaster] getName]]} {
+    set input [[$inst findITerm A] getNet]
+    if {[llength [$input getBTerms]] > 0} {
+      return 0
+    }
+    set inst [[driver_of $input] getInst]
+  }
+  return 1
+}
+
+set free_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL" && ![gated_leaf $net]} {
+    lappend free_flops [list {*}[$inst getLocation] $net]
+  }
+}
+foreach iterm $spare_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  set nearest [lindex [lsort -integer -index 0 [lmap flop $free_flops {
+    list [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}] [lindex $flop 2]
+  }]] 0 1]
+  $iterm connect $nearest
+}
+puts "Spare flops: [llength $spare_pins] on the leaves of their nearest ungated flops"
 
 # LEAF SPLIT
 # The global router keeps only clock nets without register clock pins on the clock layers, so leaf nets are routed on
@@ -189,20 +231,6 @@ proc clock_report {path} {
 # clock gates. On run 12's placement, with the long leaves split, the flops behind the gates then came out about 80 ps
 # ahead of the others at SS, more than two rounds of trim buffers make up. The chain therefore loses one buffer for
 # every 21 ps by which the median arrival of the ungated flops exceeds that of the gated ones, beyond 10 ps.
-source [file join [file dirname [info script]] clock_trim.tcl]
-
-proc gated_leaf {net} {
-  set inst [[driver_of $net] getInst]
-  while {[string match BUF* [[$inst getMaster] getName]]} {
-    set input [[$inst findITerm A] getNet]
-    if {[llength [$input getBTerms]] > 0} {
-      return 0
-    }
-    set inst [[driver_of $input] getInst]
-  }
-  return 1
-}
-
 proc median {values} {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
