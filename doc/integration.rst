@@ -209,6 +209,7 @@ Cell        Count Inputs                        dont_touch
 - Gate outputs are left open. Each gate's inputs are tied so that its series transistors are off, which keeps the leakage low.
 - The gates, the tie cells and the tie nets are dont_touch, so no repair removes, resizes or buffers them. The flops are not, since the tree builder must connect their clock pins, so repair may size them like any other flop.
 - The flop is the scan flop that the registers use (``SDFHx1_ASAP7_75t_L``). It is clocked from ``clk`` ahead of every clock gate and has SE on ``scan_en``. The chain stitch takes it like any other scan cell, in placement order, so in shift it carries chain data and in capture it loads 0.
+- The tree stage builds the register tree without the spare flops and then puts each one on the leaf of the nearest flop that no clock gate drives. As sinks of the tree builder, the 58 spare flops gave the register tree a third level, and the tree stage ended at 179.0 ps of skew against 80.9 ps without spares. Built without them, the tree is as deep as before and ends at 84.5 ps, with the spare flops at 354 to 409 ps in a span of 330 to 414 ps (SS, placement parasitics).
 - The 377 spare cells are 0.89% of the 42,223 cells of the placed design, and their 48.6 um2 is 0.79% of its 6,120 um2 of cell area. The outline is unchanged (200.0 x 133.9 um, 26,786 um2).
 
 With the spare flops the placed design has 16 chains of 434 or 435 flops, 568 lockup latches (577 without spares) and no link over 38.0 um. These figures come from placement, and the final database's figures come with the next full run.
