@@ -254,7 +254,7 @@ def used_time(pin, direction, clock_port, period, load, offset):
     return worst
 
 
-def check_mode(mode, sdc_path, pins, unread):
+def check_mode(mode, sdc_path, pins, unread, model_held):
     clocks, uncertainty, budgets, loads, held = read_sdc(sdc_path)
     mids = {}
     for clock, (period, port) in clocks.items():
@@ -277,6 +277,8 @@ def check_mode(mode, sdc_path, pins, unread):
             if used is None:
                 if port in held:
                     skipped.append(f'{port} held by case analysis')
+                elif port in model_held:
+                    skipped.append(f'{port} held by case analysis in func')
                 elif port in unread:
                     skipped.append(f'{port} unread')
                 else:
@@ -348,10 +350,14 @@ def main():
             models[corner] = read_model(path)
         if 'slow' not in models:
             raise ParseError('no slow model given')
+        # The models are written with the func SDC, so a port that it holds has no arc in them in any mode.
+        sdcs = dict(item.split('=', 1) for item in options.sdc)
+        if 'func' not in sdcs:
+            raise ParseError('no func SDC given')
+        model_held = read_sdc(sdcs['func'])[4]
         failures = 0
-        for item in options.sdc:
-            mode, path = item.split('=', 1)
-            count, mids = check_mode(mode, path, models['slow'][1], unread)
+        for mode, path in sdcs.items():
+            count, mids = check_mode(mode, path, models['slow'][1], unread, model_held)
             failures += count
         print('port_budgets: mid-point clock insertion at SS '
               + ', '.join(f'{clock} {value:.1f} ps' for clock, value in mids.items()))
