@@ -159,15 +159,16 @@ views_netlist:
 	CHECK_VIEWS=$(CHECK_VIEWS) $(CHECK_TIMEOUT) $(OPENROAD) scripts/views_netlist.tcl | tee $(CHECK_OUT)/views_netlist.log
 	grep -q '^views_netlist: PASS' $(CHECK_OUT)/views_netlist.log
 
-# Each mode is read in a session of its own.
+# Each mode is read in a session of its own. Every unconstrained endpoint needs a written reason in CHECK_REASONS.
 CHECK_MODES ?= $(MODES)
+CHECK_REASONS ?= constraints/unconstrained.txt
 
 views_sdc:
 	mkdir -p $(CHECK_OUT)
 	rm -f $(CHECK_OUT)/views_sdc.log
 	for mode in $(CHECK_MODES); do \
-	  CHECK_VIEWS=$(CHECK_VIEWS) CHECK_MODE=$$mode $(CHECK_TIMEOUT) $(OPENROAD) scripts/views_sdc.tcl \
-	    | tee -a $(CHECK_OUT)/views_sdc.log; \
+	  CHECK_VIEWS=$(CHECK_VIEWS) CHECK_MODE=$$mode VIEW_MODES='$(MODES)' CHECK_REASONS=$(CHECK_REASONS) \
+	    $(CHECK_TIMEOUT) $(OPENROAD) scripts/views_sdc.tcl | tee -a $(CHECK_OUT)/views_sdc.log; \
 	done
 	test $$(grep -c '^views_sdc: PASS' $(CHECK_OUT)/views_sdc.log) -eq $(words $(CHECK_MODES))
 
@@ -238,5 +239,14 @@ views_cases:
 	$(call expect_failure,views_netlist,CHECK_VIEWS=$(CHECK_CASES)/liberty_input_tdo/,differs from the netlist)
 	$(call view_case,sdc_unknown_port,rhea_ess_func.sdc)
 	$(call expect_failure,views_sdc,CHECK_VIEWS=$(CHECK_CASES)/sdc_unknown_port/ CHECK_MODES=func,func: [0-9]* warnings)
+	$(call view_case,sdc_shift_scan_en_port,rhea_ess_shift.sdc)
+	$(call expect_failure,views_sdc,CHECK_VIEWS=$(CHECK_CASES)/sdc_shift_scan_en_port/ \
+	  CHECK_MODES=shift,shift: [0-9]* unconstrained endpoints without a written reason)
+	sed -f tests/cases/unconstrained_no_reason.sed $(CHECK_REASONS) > $(CHECK_CASES)/unconstrained_no_reason.txt
+	$(call expect_failure,views_sdc,CHECK_REASONS=$(CHECK_CASES)/unconstrained_no_reason.txt \
+	  CHECK_MODES=mbist,mbist: [0-9]* unconstrained endpoints without a written reason)
+	sed -f tests/cases/unconstrained_stale.sed $(CHECK_REASONS) > $(CHECK_CASES)/unconstrained_stale.txt
+	$(call expect_failure,views_sdc,CHECK_REASONS=$(CHECK_CASES)/unconstrained_stale.txt \
+	  CHECK_MODES=func,matches no unconstrained endpoint)
 	$(call view_case,liberty_slow_ready,rhea_ess_slow.lib)
 	$(call expect_failure,port_budgets,CHECK_VIEWS=$(CHECK_CASES)/liberty_slow_ready/,output ray_in_ready .* FAIL)
