@@ -69,7 +69,14 @@ Check              Reads                                                        
 
 Run 12's abstract could only be written with the bump map moved in x onto that grid's straps (one 1.6 um strap per rail every 50 um). Run 13's grid has 2 um straps of both rails every 3.125 um, and each of its twelve pads covers three straps of its own rail.
 
-When the shift SDC is read in OpenSTA, holding ``scan_en`` at 1 disables each clock gate's CLK to GCLK arc (``report_disabled_edges``), and ``check_setup`` then counts 9,580 unconstrained endpoints behind the gates (runs 13, 15 and 18). Sign-off times shift on the final database without this loss. The mbist SDC leaves 287 endpoints unconstrained (runs 13, 15 and 18), which its case analysis holds constant. Chip-level timing of shift with OpenSTA must allow for the first.
+Shift and MBIST
+~~~~~~~~~~~~~~~
+
+The shift constraints hold ``scan_en`` at 1 at its port, and sign-off reads them so. The shift SDC of the views holds the SE pins of the scan flops at 1 instead. In the kit's ICG model the CLK to GCLK arc that carries the rising edge has no condition, and a falling-only arc has the condition ENA + !ENA * SE. OpenSTA disables the unconditional arc while that condition is held true, so with ``scan_en`` held at the port no register behind a clock gate is clocked. Runs 13, 15 and 18 counted 9,580 unconstrained endpoints in shift for this reason. With the gates left open, the views time shift through each gate's GCLK as sign-off does, and the port delays count from the same register as in func. The gates' ENA and SE checks are timed in shift as well, SE from the ``scan_en`` port with its 4 ns budget. Sign-off makes neither check in shift, where SE is constant.
+
+The mbist SDC is written unchanged and leaves 287 endpoints unconstrained on purpose. ``mbist_active`` blocks the level-3 write (``bw_l3_we``), so case analysis holds the two clock gates of ``u_store.l3_group`` shut, and the scan path through those registers launches nothing while ``scan_en`` is low. Sign-off leaves the same endpoints to the other modes, which time them.
+
+``views_sdc`` fails on an unconstrained endpoint that has no written reason in ``constraints/unconstrained.txt``, and on a reason there that matches no endpoint. Each line gives the mode, ``to`` and a pattern of endpoint names or ``from`` and a pattern of the register that drives the endpoint through buffers and lockup latches, and the reason.
 
 Port budgets
 ~~~~~~~~~~~~
