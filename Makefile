@@ -22,8 +22,8 @@ FLOORPLAN_KEY := $(firstword $(shell echo '$(SYNTH_KEY) $(call hash,flow/setting
 PDN_KEY := $(firstword $(shell echo $(FLOORPLAN_KEY) $(call hash,flow/pdn.tcl flow/pdn_grid.tcl) | sha256sum))
 PLACE_KEY := $(firstword $(shell echo '$(PDN_KEY) $(call hash,flow/place.tcl flow/spares.tcl flow/scan.tcl flow/scan_report.tcl flow/spare_map.tcl constraints/*.sdc) $(DONT_USE_CELLS)' | sha256sum))
 CTS_KEY := $(firstword $(shell echo $(PLACE_KEY) $(call hash,flow/corners.tcl flow/clock_trim.tcl flow/cts.tcl) | sha256sum))
-ROUTE_KEY := $(firstword $(shell echo $(CTS_KEY) $(call hash,flow/route.tcl) | sha256sum))
-ECO_KEY := $(firstword $(shell echo $(ROUTE_KEY) $(call hash,flow/extract.tcl flow/eco.tcl flow/lockup.tcl flow/scan_report.tcl) | sha256sum))
+ROUTE_KEY := $(firstword $(shell echo $(CTS_KEY) $(call hash,flow/route.tcl flow/reroute.tcl flow/route_check.tcl flow/route_repair.tcl) | sha256sum))
+ECO_KEY := $(firstword $(shell echo $(ROUTE_KEY) $(call hash,flow/extract.tcl flow/eco.tcl flow/lockup.tcl flow/scan_report.tcl flow/reroute.tcl flow/route_check.tcl flow/route_repair.tcl) | sha256sum))
 FINAL_KEY := $(firstword $(shell echo $(ECO_KEY) $(call hash,flow/final.tcl flow/skew_trim.tcl flow/scan_report.tcl flow/spare_map.tcl) | sha256sum))
 
 stamp = $(FLOW_BUILD)/keys/$(1)-$(2)
@@ -75,9 +75,21 @@ $(call stamp,cts,$(CTS_KEY)): $(call stamp,place,$(PLACE_KEY))
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/4_cts.log
 	touch $@
 
+# $(call route_clean,DATABASE,STEM) checks the whole of a routed database for router markers, and routes the nets
+# that the markers name again, in up to two rounds. A database with markers left stops the flow.
+route_clean = for round in 0 1 2; do \
+	  CHECK_ROUTE_DB=$(1) CHECK_ROUTE_REPORT=$(FLOW_BUILD)/reports/$(2)_check_$$round.rpt \
+	    $(OPENROAD) flow/route_check.tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(2)_check_$$round.log; \
+	  grep -q '^Route check: 0 markers' $(FLOW_BUILD)/logs/$(2)_check_$$round.log && exit 0; \
+	  test $$round -lt 2 || { echo "$(2): router markers left after two repairs"; exit 1; }; \
+	  REPAIR_DB=$(1) ROUTE_MARKERS=$(FLOW_BUILD)/reports/$(2)_check_$$round.rpt REPAIR_STEM=$(2)_repair_$$round \
+	    $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(2)_repair_$$round.log; \
+	done
+
 $(call stamp,route,$(ROUTE_KEY)): $(call stamp,cts,$(CTS_KEY))
 	rm -f $(FLOW_BUILD)/keys/route-*
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_route.log
+	$(call route_clean,$(FLOW_BUILD)/5_route.odb,5_route)
 	touch $@
 
 $(call stamp,eco,$(ECO_KEY)): $(call stamp,route,$(ROUTE_KEY))
@@ -85,6 +97,7 @@ $(call stamp,eco,$(ECO_KEY)): $(call stamp,route,$(ROUTE_KEY))
 	EXTRACT_DB=$(FLOW_BUILD)/5_route.odb EXTRACT_SPEF=$(FLOW_BUILD)/eco/5_route.spef \
 	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_eco.log
+	$(call route_clean,$(FLOW_BUILD)/6_eco.odb,6_eco)
 	touch $@
 
 # FINAL DATABASE AND GDS

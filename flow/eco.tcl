@@ -120,108 +120,22 @@ foreach name [dict keys $placed] {
   }
 }
 puts "Nets to reroute: [dict size $changed]"
-
-# INCREMENTAL ROUTE
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
 global_route -end_incremental
 
-# The router can stop with DRT-1231 on a pin without an access point, on a net that the ECO did not touch but whose
-# neighbours it moved (run 12: the scan enable pin of gen_lane[0].u_lane.slot_progress[170]). The wires of the nets
-# that it names are destroyed too and the route is run again, up to three times. Its messages go to a file of their
-# own, from which the pins are read; any other error stops the stage.
-proc eco_detailed_route {} {
-  global build reports block
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    set log $build/logs/6_eco_route_$attempt.log
-    utl::teeFileBegin $log
-    set failed [catch {
-      detailed_route -output_drc $reports/6_eco_drc.rpt -output_maze $build/logs/6_eco_maze.log -verbose 1
-    } message]
-    utl::teeFileEnd
-    if {!$failed} {
-      return
-    }
-    set file [open $log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-    close $file
-    if {$pins eq "" || $attempt == 4} {
-      error "detailed route of the ECO: $message"
-    }
-    foreach {line pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "DRT-1231 names $pin, which has no net in the database"
-      }
-      set net [$iterm getNet]
-      puts "ECO route: $pin has no access point, so the wires of [$net getName] are destroyed"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
-if {[dict size $changed]} {
-  set_thread_count $::env(NUM_CORES)
-  eco_detailed_route
-}
-
-# In run 13 the route after a DRT-1231 retry stalled at 463 markers, 456 of them spacings between the rails and clock
-# nets that carry the tree's non-default rule (double spacing), and the stage went on without noticing. The nets that
-# the markers name now lose that rule and their wires and are routed again; on run 13's database that took the markers
-# from 463 to none in four passes. Markers left after that round are counted in the stage's report and log, and the
-# layout goes to sign-off, whose routing check and DRC deck judge it: in run 13 both passed with 463 markers left.
-proc marker_nets {report} {
-  set nets {}
-  if {![file exists $report]} {
-    return $nets
-  }
-  set file [open $report]
-  foreach {all name} [regexp -all -inline {net:(\S+)} [read $file]] {
-    if {$name ni {VDD VSS}} {
-      dict set nets $name 1
-    }
-  }
-  close $file
-  return [dict keys $nets]
-}
-
-set names [marker_nets $reports/6_eco_drc.rpt]
-if {[dict size $changed] && [llength $names]} {
-  puts "ECO route: markers on [llength $names] nets, which are routed again without a non-default rule"
-  global_route -start_incremental
-  foreach name $names {
-    set net [$block findNet [string map {\\ {}} $name]]
-    if {$net eq "NULL"} {
-      set net [$block findNet $name]
-    }
-    if {$net eq "NULL"} {
-      error "the ECO's route names net $name, which is not in the database"
-    }
-    $net setNonDefaultRule NULL
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  eco_detailed_route
-}
+# INCREMENTAL ROUTE
+# Only the changed nets are routed, and the stage fails on any marker that the route leaves in its windows. The full
+# check after the stage (flow/route_check.tcl) judges the whole block.
+source [file join [file dirname [info script]] reroute.tcl]
 set markers 0
 if {[dict size $changed]} {
-  if {![file exists $reports/6_eco_drc.rpt]} {
-    error "the ECO's detailed route wrote no marker report"
-  }
-  set drc [open $reports/6_eco_drc.rpt]
-  set markers [regexp -all {violation type:} [read $drc]]
-  close $drc
+  set_thread_count $::env(NUM_CORES)
+  reroute changed $build/logs/6_eco_route $reports/6_eco_drc.rpt
+  set markers [marker_count $reports/6_eco_drc.rpt]
 }
 set marker_line "Router markers left by the ECO: $markers"
 puts $marker_line
 if {$markers} {
-  utl::warn FLW 1 "$marker_line, see $reports/6_eco_drc.rpt; sign-off's routing check and DRC deck judge them"
+  error "$marker_line, see $reports/6_eco_drc.rpt"
 }
 
 # Rows carry the implant of their threshold, so every threshold needs its own fillers.

@@ -1,0 +1,96 @@
+# ROUTER MARKERS
+proc marker_count {report} {
+  if {![file exists $report]} {
+    error "no marker report $report"
+  }
+  set file [open $report]
+  set count [regexp -all {violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set nets {}
+  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name in {VDD VSS}} continue
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} {
+      set net [$block findNet $name]
+    }
+    if {$net eq "NULL"} {
+      error "the marker report names net $name, which is not in the database"
+    }
+    dict set nets [$net getName] $net
+  }
+  return $nets
+}
+
+# ROUTE OF SOME NETS
+# The router routes every net that has a guide, and a routed database keeps the guides of all nets, so a route on it
+# would take the whole block again over its own wires. Every net but those given loses its guides, so that the
+# router keeps their wires and routes only the given nets.
+proc keep_guides {nets} {
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    if {[dict exists $nets [$net getName]]} {
+      incr kept [expr {[llength [$net getGuides]] > 0}]
+    } else {
+      $net clearGuides
+    }
+  }
+  puts "Reroute: [dict size $nets] nets to route, $kept of them with guides"
+  if {$kept != [dict size $nets]} {
+    error "the global route left [expr {[dict size $nets] - $kept}] of the nets to route without guides"
+  }
+}
+
+# The router can stop with DRT-1231 on a pin without an access point, on a net that was not given but whose
+# neighbours moved (run 12: the scan enable pin of gen_lane[0].u_lane.slot_progress[170]). The nets that it names
+# are routed again with the others, up to three times. Its messages go to a file of their own, from which the pins
+# are read, and any other error stops the stage. NETS names a dict variable of the caller, which gains those nets.
+proc reroute {nets_name log_stem report} {
+  upvar 1 $nets_name nets
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    keep_guides $nets
+    set log ${log_stem}_$attempt.log
+    utl::teeFileBegin $log
+    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} {
+      return
+    }
+    set file [open $log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {$pins eq "" || $attempt == 4} {
+      error "detailed route: $message"
+    }
+    global_route -start_incremental
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "DRT-1231 names $pin, which has no net in the database"
+      }
+      set net [$iterm getNet]
+      puts "Reroute: $pin has no access point, so [$net getName] is routed again"
+      dict set nets [$net getName] $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+  }
+}
