@@ -176,7 +176,7 @@ port_budgets:
 	mkdir -p $(CHECK_OUT)
 	python3 scripts/port_budgets.py $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(CHECK_VIEWS)rhea_ess_$(corner).lib) \
 	  --sdc func=$(CHECK_VIEWS)rhea_ess_func.sdc --sdc shift=$(CHECK_VIEWS)rhea_ess_shift.sdc \
-	  --config signoff/rhea_ess.toml | tee $(CHECK_OUT)/port_budgets.log
+	  --config signoff/rhea_ess.common.toml | tee $(CHECK_OUT)/port_budgets.log
 
 # BAD INPUTS
 # Each case gives one check a bad input from tests/cases and expects it to fail for the reason given.

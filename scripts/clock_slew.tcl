@@ -6,7 +6,7 @@ set corners {slow SS fast FF}
 if {[info exists ::env(CHECK_SDCS)]} {
   set modes [string map {= " "} $::env(CHECK_SDCS)]
 } else {
-  set file [open signoff/rhea_ess.toml]
+  set file [open signoff/rhea_ess.common.toml]
   set modes [regexp -all -inline {name = "(\w+)"\s*\nsdc = \["([^"]+)"\]} [read $file]]
   close $file
   set modes [lsearch -all -inline -not -regexp $modes {^name}]
