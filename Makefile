@@ -102,12 +102,14 @@ $(call stamp,eco,$(ECO_KEY)): $(call stamp,route,$(ROUTE_KEY))
 
 # FINAL DATABASE AND GDS
 # The fakeram and fakeregfile macros have no layout, so the stream leaves their cells empty.
+# $(call stream_gds,BUILD) streams BUILD/final/6_final.def to BUILD/final/6_final.gds.
+stream_gds = $(ORFS_MAKE) WORK_HOME=$(1)/orfs RESULTS_DIR=$(1)/final OBJECTS_DIR=$(1)/objects LOG_DIR=$(1)/logs \
+  REPORTS_DIR=$(1)/reports GDS_ALLOW_EMPTY='fake.*' do-gds
+
 $(call stamp,final,$(FINAL_KEY)): $(call stamp,eco,$(ECO_KEY))
 	rm -f $(FLOW_BUILD)/keys/final-* $(FLOW_BUILD)/final/6_*.gds
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_final.log
-	$(ORFS_MAKE) WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs RESULTS_DIR=$(CURDIR)/$(FLOW_BUILD)/final \
-	  OBJECTS_DIR=$(CURDIR)/$(FLOW_BUILD)/objects LOG_DIR=$(CURDIR)/$(FLOW_BUILD)/logs \
-	  REPORTS_DIR=$(CURDIR)/$(FLOW_BUILD)/reports GDS_ALLOW_EMPTY='fake.*' do-gds
+	$(call stream_gds,$(CURDIR)/$(FLOW_BUILD))
 	touch $@
 
 # HAND-OFF VIEWS
@@ -116,6 +118,8 @@ $(call stamp,final,$(FINAL_KEY)): $(call stamp,eco,$(ECO_KEY))
 VIEW_CORNERS := slow typical fast
 MODES := func shift capture mbist
 VIEWS := $(FLOW_BUILD)/final
+# The stage whose database the views are written from. An ECO's build names its own.
+VIEWS_SOURCE ?= $(call stamp,final,$(FINAL_KEY))
 VIEW_BUMPS ?= flow/bumps.tcl
 .PHONY: gds lef lib netlist spef sdc stil svf views
 
@@ -131,28 +135,28 @@ views: gds lef lib netlist spef sdc stil svf
 
 # The GDS and SPEF are copies of the final stage's own files under their hand-off names. The kit has one set of
 # extraction rules, so the SPEF of each corner is a link to the one extraction.
-$(VIEWS)/rhea_ess.gds: $(call stamp,final,$(FINAL_KEY))
+$(VIEWS)/rhea_ess.gds: $(VIEWS_SOURCE)
 	cp -f $(VIEWS)/6_final.gds $@
 
-$(VIEWS)/rhea_ess.v: $(call stamp,final,$(FINAL_KEY)) flow/netlist_view.tcl
+$(VIEWS)/rhea_ess.v: $(VIEWS_SOURCE) flow/netlist_view.tcl
 	$(OPENROAD) flow/netlist_view.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_netlist.log
 
-$(VIEWS)/rhea_ess.spef: $(call stamp,final,$(FINAL_KEY))
+$(VIEWS)/rhea_ess.spef: $(VIEWS_SOURCE)
 	cp -f $(VIEWS)/6_final.spef $@
 
 $(VIEWS)/rhea_ess_%.spef: $(VIEWS)/rhea_ess.spef
 	ln -sf rhea_ess.spef $@
 
 # The supply pins are the M9 straps under the chip's bump pads. A pad with no strap of its rail stops the abstract.
-$(VIEWS)/rhea_ess.lef: $(call stamp,final,$(FINAL_KEY)) flow/abstract.tcl flow/settings.tcl $(VIEW_BUMPS)
+$(VIEWS)/rhea_ess.lef: $(VIEWS_SOURCE) flow/abstract.tcl flow/settings.tcl $(VIEW_BUMPS)
 	VIEW_BUMPS=$(VIEW_BUMPS) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_abstract.log
 
 # Each mode is read in a session of its own, since one SDC's case analysis would stay in force for the next.
-$(VIEWS)/rhea_ess_%.sdc: $(call stamp,final,$(FINAL_KEY)) flow/mode_sdc.tcl constraints/%.sdc constraints/clocks.sdc \
+$(VIEWS)/rhea_ess_%.sdc: $(VIEWS_SOURCE) flow/mode_sdc.tcl constraints/%.sdc constraints/clocks.sdc \
   constraints/ports.sdc
 	VIEW_MODE=$* $(OPENROAD) flow/mode_sdc.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_sdc_$*.log
 
-$(VIEWS)/rhea_ess_%.lib: $(call stamp,final,$(FINAL_KEY)) $(VIEWS)/rhea_ess_%.spef flow/timing_view.tcl \
+$(VIEWS)/rhea_ess_%.lib: $(VIEWS_SOURCE) $(VIEWS)/rhea_ess_%.spef flow/timing_view.tcl \
   constraints/func.sdc constraints/clocks.sdc constraints/ports.sdc
 	VIEW_CORNER=$* $(OPENROAD) flow/timing_view.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_view_$*.log
 
@@ -162,10 +166,10 @@ $(VIEWS)/rhea_ess_%.lib: $(call stamp,final,$(FINAL_KEY)) $(VIEWS)/rhea_ess_%.sp
 # declares, so a build from patched RTL names its copy here.
 TAP_RTL ?= $(filter %/tap_ctrl.sv,$(RTL))
 
-$(VIEWS)/rhea_ess.stil: $(call stamp,final,$(FINAL_KEY)) scripts/write_stil.py
+$(VIEWS)/rhea_ess.stil: $(VIEWS_SOURCE) scripts/write_stil.py
 	python3 scripts/write_stil.py $(VIEWS)/scan_chains.tsv $(VIEWS)/6_final.v $@
 
-$(VIEWS)/rhea_ess_mbist.svf: $(call stamp,final,$(FINAL_KEY)) scripts/write_svf.py scripts/tap_idcode.py $(TAP_RTL)
+$(VIEWS)/rhea_ess_mbist.svf: $(VIEWS_SOURCE) scripts/write_svf.py scripts/tap_idcode.py $(TAP_RTL)
 	python3 scripts/write_svf.py $(VIEWS)/6_final.v $(TAP_RTL) $@
 
 # LAYOUT PICTURE

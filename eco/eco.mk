@@ -42,3 +42,36 @@ $(call eco1_stamp,synth,$(ECO1_SYNTH_KEY)): | $(call eco1_stamp,sources,$(ECO1_S
 	  $(ECO1_ROOT)/synth/1_2_yosys.v
 	cp $(ECO1_BUILD)/synth/1_2_yosys.v $(ECO1_BUILD)/synth/1_synth.v
 	touch $@
+
+# ECO 1 STAGE
+# The script rewires spare cells of release 1.2's final database and writes the ECO's database, netlist, scan chain
+# report and SPEF in ECO1_BUILD/final, where the stream puts the GDS. Release 1.2's build is ECO1_BASE, which the
+# runs below on the ECO's build pass on, so that they find its final stage as it is.
+ECO1_BASE ?= $(FLOW_BUILD)
+ECO1_BASE_STAMP := $(ECO1_BASE)/keys/final-$(FINAL_KEY)
+ECO1_KEY := $(firstword $(shell echo $(FINAL_KEY) $(call hash,eco/eco1.tcl) | sha256sum))
+
+.PHONY: eco1 eco1_views eco1_checks
+
+eco1: $(call eco1_stamp,eco,$(ECO1_KEY))
+
+$(call eco1_stamp,eco,$(ECO1_KEY)): $(ECO1_BASE_STAMP)
+	rm -rf $(ECO1_BUILD)/final $(ECO1_BUILD)/keys/eco-*
+	mkdir -p $(ECO1_BUILD)/keys $(ECO1_BUILD)/logs
+	FLOW_BUILD=$(ECO1_BASE) ECO1_BUILD=$(ECO1_BUILD) $(OPENROAD) eco/eco1.tcl 2>&1 | tee $(ECO1_BUILD)/logs/6_eco1.log
+	$(call stream_gds,$(ECO1_ROOT))
+	touch $@
+
+# ECO 1 HAND-OFF VIEWS AND CHECKS
+# The base's rules, run on the ECO's build. The MBIST protocol and the reset check take IDCODE from the patched TAP.
+# The ECO adds no buffer, so the hold buffer check reads the logs of the stages of release 1.2 that repaired hold.
+ECO1_TAP_RTL := $(ECO1_BUILD)/rtl/tap_ctrl.sv
+ECO1_HOLD_LOGS := $(ECO1_BASE)/logs/4_cts.log $(ECO1_BASE)/logs/5_route.log $(ECO1_BASE)/logs/6_eco.log
+
+eco1_views: $(call eco1_stamp,eco,$(ECO1_KEY)) | $(call eco1_stamp,sources,$(ECO1_SOURCES_KEY))
+	$(MAKE) --no-print-directory views FLOW_BUILD=$(ECO1_BUILD) ECO1_BASE=$(ECO1_BASE) \
+	  VIEWS_SOURCE=$(call eco1_stamp,eco,$(ECO1_KEY)) TAP_RTL=$(ECO1_TAP_RTL)
+
+eco1_checks: eco1_views
+	$(MAKE) --no-print-directory checks FLOW_BUILD=$(ECO1_BUILD) ECO1_BASE=$(ECO1_BASE) CHECK_OUT=$(ECO1_BUILD)/checks \
+	  CHECK_TAP_RTL=$(ECO1_TAP_RTL) CHECK_HOLD_LOGS='$(ECO1_HOLD_LOGS)'
