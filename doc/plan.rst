@@ -192,3 +192,25 @@ Run             What it shows
 =============== ==================================================================================================
 
 The ``throughput`` run grows by one build, about 2.1 million cycles, and each new run takes under half a second.
+
+ECO 1 in metal
+--------------
+
+ECO 1 is made by ``eco/eco1.tcl`` on release 1.2's final database. We find each net of the change by its function, as values on 2048 random patterns of the registers and inputs of its cone, so the buffers, sizes and pin swaps of repair do not matter. Each function then takes the nearest free spare cells of the spare map, whose tie connections are replaced. No cell is added, moved or resized, and the fill stays in place.
+
+================= ============================== ===================================================================
+Function          Spare cells                    Inputs
+================= ============================== ===================================================================
+``complete_lost`` SDFH, AOI22                    ``evt_complete`` in both polarities, ``pop | ~complete_valid``,
+                                                 the flop's own QN
+``skipped_lost``  SDFH, OAI22, INV               ``evt_skipped`` in both polarities (the inverter gives the true
+                                                 one), ``pop | ~skipped_valid``, the flop's own QN
+record bit 31     AOI22, two NAND2, two INV      both grants, ``pick_data[31]``, both flags, the group's tie-high
+IDCODE bit 28     NAND2, INV                     the old D, ``~Capture-DR``
+IDCODE bit 29     NOR2, INV                      the old D, ``Capture-DR & IDCODE`` (what the IDCODE 1 bits
+                                                 capture)
+================= ============================== ===================================================================
+
+The reference synthesis puts ``complete_lost`` behind the clock gate of ``evt_complete`` and gives ``skipped_lost`` an enable. A spare flop runs on the free clock, so an inverting mux holds it, and its D is ``evt ? (valid & ~pop) : flag``. The flops store the flag itself, which lets equivalence pair them with the reference's registers, and their QN feeds the hold and the two inverters of the bit 31 term. IDCODE moves its version bit from 28 to 29. Bit 28 now captures 0 (old D and ``~Capture-DR``), and bit 29 captures the IDCODE select that bit 28 captured before.
+
+Before it routes, the script compares the next state of each of the five changed registers with the patched RTL's on the same patterns, and it stops on any difference. It then reroutes the changed nets only and fails on any router marker. ``make eco1`` runs it and streams the GDS, ``make eco1_views`` writes the hand-off views of the ECO's build, and ``make eco1_checks`` plays the project's checks on them, with IDCODE taken from the patched ``tap_ctrl.sv``. The ECO's own sign-off configuration, ``signoff/rhea_ess_eco1.toml``, holds the layout to release 1.2's in its ``[frozen]`` table.

@@ -83,6 +83,7 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 - `IR_DB=... IR_POWER=... IR_OUT=... openroad -exit scripts/ir_grid.tcl` is the flow's own static IR analysis, fed from the bump map (`IR_REGRID=1` rebuilds this flow's grid on a finished layout first, `IR_SHORTED` takes layers out of the resistance). `scripts/grid_tracks.tcl` gives the grid's share of the M5 to M7 tracks.
 - `make signoff` rebuilds every stage from a clean checkout to GDS, writes the views, runs `signoff run signoff/rhea_ess.toml --record -j 14` and then `make checks` whatever the verdict, and fails if either fails.
 - `make picture` draws runs/layout.png from the final database.
+- `make eco1_sources` and `make eco1_synth` apply the ECO 1 patches of `eco/` to a copy of the sources in `build/eco1/` and synthesise the reference netlist. `make eco1` runs ECO 1 on release 1.2's final database and streams its GDS, and `make eco1_views` and `make eco1_checks` write the ECO's hand-off views and play the project's checks on them. Its sign-off configuration is `signoff/rhea_ess_eco1.toml` (plan, "ECO 1 in metal").
 
 ## Documents
 
