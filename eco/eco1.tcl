@@ -266,6 +266,19 @@ proc d_net {inst} {
   return [[$inst findITerm D] getNet]
 }
 
+# Buffers in front of a register's D, such as hold delay cells, stay on the path, so new logic enters ahead of them.
+proc data_input {inst} {
+  set iterm [$inst findITerm D]
+  while {1} {
+    set net [$iterm getNet]
+    set driver [driver_of $net]
+    if {$driver eq "" || [cell_function $driver] ne "A" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+      return $iterm
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+}
+
 # Where the function of net depends on the register's state.
 proc depends {net inst} {
   set leaf [[state_net $inst] getName]
@@ -351,7 +364,10 @@ proc tie_high {inst} {
 # Tie nets and the spares are dont_touch, so each is released for the one connection and held again.
 set changed {}
 proc attach {inst pin net} {
-  set iterm [$inst findITerm $pin]
+  attach_iterm [$inst findITerm $pin] $net
+}
+
+proc attach_iterm {iterm net} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set ::changed [$old getName] $old
@@ -406,12 +422,15 @@ set complete_keep [expr {[state_of $complete_valid] & ~($grant_complete & $take)
 set skipped_keep [expr {[state_of $skipped_valid] & ~($grant_skipped & $take) & $mask}]
 set complete_event_state [state_of $complete_event]
 set skipped_event_state [state_of $skipped_event]
-set pick_31 [d_net $record_31]
+set record_31_input [data_input $record_31]
+set pick_31 [$record_31_input getNet]
 set record_31_old [signature $pick_31]
 
 # Capture-DR is the one register that, when set, loads 0 into dr_shift[29], an IDCODE 0 bit.
-set idcode_29_old [d_net $idcode_29]
-set idcode_28_old [d_net $idcode_28]
+set idcode_28_input [data_input $idcode_28]
+set idcode_29_input [data_input $idcode_29]
+set idcode_28_old [$idcode_28_input getNet]
+set idcode_29_old [$idcode_29_input getNet]
 set captures {}
 foreach net [cone $idcode_29_old] {
   if {![is_leaf $net]} continue
@@ -497,7 +516,7 @@ attach $skipped_term A $grant_skipped_net
 attach $skipped_term B [output_of $skipped_flag Y eco1_skipped_lost]
 attach $record_or A [output_of $complete_term Y eco1_record_31_complete_n]
 attach $record_or B [output_of $skipped_term Y eco1_record_31_skipped_n]
-attach $record_31 D [output_of $record_or Y eco1_record_31]
+attach_iterm $record_31_input [output_of $record_or Y eco1_record_31]
 
 # IDCODE BIT 28
 # The capture value moves from bit 28 to bit 29. Bit 28 now captures 0: D = old D & ~Capture-DR.
@@ -507,7 +526,7 @@ set capture_low [pick_net ~Capture-DR [cone $idcode_28_old] [expr {~$capture & $
 attach $bit_28_gate A $idcode_28_old
 attach $bit_28_gate B $capture_low
 attach $bit_28_inverter A [output_of $bit_28_gate Y eco1_idcode_28_n]
-attach $idcode_28 D [output_of $bit_28_inverter Y eco1_idcode_28]
+attach_iterm $idcode_28_input [output_of $bit_28_inverter Y eco1_idcode_28]
 
 # IDCODE BIT 29
 # Bit 29 captures what bit 28 did: D = old D | Capture-DR & IDCODE, where the second term is the net that bit 28 and
@@ -518,7 +537,7 @@ set idcode_capture [pick_net "Capture-DR & IDCODE" [cone $idcode_28_old] $idcode
 attach $bit_29_gate A $idcode_29_old
 attach $bit_29_gate B $idcode_capture
 attach $bit_29_inverter A [output_of $bit_29_gate Y eco1_idcode_29_n]
-attach $idcode_29 D [output_of $bit_29_inverter Y eco1_idcode_29]
+attach_iterm $idcode_29_input [output_of $bit_29_inverter Y eco1_idcode_29]
 
 foreach inst $held {
   $inst setDoNotTouch 1
