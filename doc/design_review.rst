@@ -176,15 +176,55 @@ A reading of flow run 13's records and of the release run found cases R18 to R21
    * - R19
      - The tree steers a macro buffer to a tap up to 150 um away on its M5 estimate. Lane 1's upper context macro taps a net 141 um away, whose wire the extraction reads at 58.2 ps against 32.0 ps, and it stands 21 ps ahead of the mean instead of 60.
      - medium
-     - The final stage swaps each macro buffer's threshold towards the target on the ECO's extraction. In flow run 18 that left one macro of ten outside, lane 1's upper context macro at 36.0 ps ahead at SS. A shorter reach in the tree stage is not yet tried.
-     - ``make macro_offsets`` on flow run 18, whose final database flow run 19 repeats byte for byte (open for lane 1's upper context macro)
+     - The final stage swaps each macro buffer's threshold towards the target on the ECO's extraction, which left lane 1's upper context macro at 36.0 ps ahead in flow run 18. The tree now reaches 110 um at most, the longest tap that extracted within its estimate in run 19, and ``make checks`` fails on a macro clock pin outside the window (``macro_clock``).
+     - ``make macro_offsets`` on flow run 18; the tree stage of flow run 21 (a 44 um tap, every macro 51.7 to 66.7 ps ahead on the estimate); ``macro_clock`` and its bad case on the next final database (not yet run)
    * - R20
      - The integration notes gave the peak power with the macros at the specification's 12 mW, but sign-off counts their Liberty power, 45.7 of 67.3 mW.
      - low
      - The notes give the macros' share of each state and mark it as an estimate. Power in MBIST and in shift is measured by ``make test_power``.
      - sign-off ``power``, flow runs 13, 18 and 19; ``make test_power`` on the final netlists of flow runs 13 and 18
    * - R21
-     - The ECO's detailed route stops with DRT-1231 at the scan enable pin of ``u_builder.group1[2]`` in its second pass, on a net that the ECO did not change, and its retry stalls at about 480 markers against the tree's non-default rule. The ECO then takes about 90 minutes, twice its route.
+     - The ECO's detailed route stops with DRT-1231 at the scan enable pin of ``u_builder.group1[2]`` in its second pass, on a net that the ECO did not change, and its retry stalls at about 480 markers. The ECO then takes about 100 minutes, more than the route stage.
+     - medium
+     - The ECO's route took every net of the block, since the routed database keeps every net's guides (510,717 guides in run 20), and the route it started from held 696 markers that the router's own count had missed. Each route is now checked on the whole block by the router's checker, the nets that its markers name are routed again with every other wire held, and the ECO routes only its changed nets and fails on a marker left.
+     - the route and ECO stages of flow runs 20 and 21 (runs/run20.rst); no run has yet ended the ECO clean
+
+Spare cells and ECO 1
+---------------------
+
+A reading of the plan's spare cells and ECO 1, of the interface, the merge and TAP RTL and the own scripts found R22 to R24, and the work on release 1.2 found R25 and R26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - With ``seg_out_ready`` low, the first skipped event enters the empty port register and the second an empty holder, so two events of a kind never replace one. A bench that expects the flag after two fails on correct RTL, and a complete-kind case needs two builds behind a parked record.
+     - medium
+     - The interface defines the flag at the ports, by the order of each kind's events, and the ECO's bench runs three events of a kind with ready low, a replacement in the cycle of an accept, a reset between them and a complete-kind case behind a parked record over two builds. The scoreboard checks the flag in every run.
+     - the ECO's bench patch on the patched RTL (ten runs pass, and the new runs fail on release 1.2's RTL); the ECO's netlist not yet run
+   * - R23
+     - The SVF writer and the reset check expect IDCODE ``0x1E55_0C3B``, so on the ECO's netlist, which reads ``0x2E55_0C3B``, the MBIST check fails at its first compare and the reset check fails.
+     - medium
+     - Both take IDCODE from the TAP RTL of the build (scripts/tap_idcode.py), and ``checks_cases`` holds a TAP RTL with another value and one with none.
+     - the SVF of release 1.1's netlist written again byte for byte; ``make checks`` on the ECO's build not yet run
+   * - R24
+     - The frozen layers would hold every via on V5 and V6, which carry signal vias among M5, M6 and M7 as well as the grid's stacks, so a legal ECO that reroutes above M4 fails the check.
      - low
-     - The retry destroys the named net's wires, and a third route takes the marker nets without the rule, which leaves the count unchanged (486 in run 15, 482 in runs 18 and 19). On run 15's ECO database 326 of the 368 markers against the rails lie on BUFx16f clock buffer pins, on wires that the ECO's routes drew. Their cause is not found, and finding pins without access before the first route is not yet tried.
-     - ECO stage of flow runs 13 to 19; sign-off ``routing`` and ``drc`` pass the markers
+     - The ECO's ``[frozen]`` table holds M8, M9, V7 and V8, which carry no signal. The grid's shapes on V5 and V6 are held by the grid and IR checks.
+     - the ECO's sign-off configuration (validated); not yet run on an ECO database
+   * - R25
+     - The hand-off shift SDC holds ``scan_en`` at 1 on the port, and OpenSTA with the kit's clock gate model then passes no rising edge through a gate, so 9,580 endpoints of the gated registers are untimed in the views while sign-off times them.
+     - medium
+     - The shift view holds ``scan_en`` on the scan flops' SE pins instead, and ``views_sdc`` fails on an unconstrained endpoint without a written reason. MBIST's 287, the scan path of the level-3 groups whose gates MBIST holds shut, have theirs.
+     - ``views_sdc`` and its three bad cases on the tree database of flow run 20; the final views not yet read
+   * - R26
+     - With the spare groups in, the tree read 117.0 ps of skew at global route against 77.2 ps without them, because the latest sinks hang from leaf split buffers 68 um from their parent buffer, a wire the tree's estimate misses.
+     - high
+     - Not yet fixed. The tree must change before a release run.
+     - global route of flow run 21

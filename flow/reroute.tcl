@@ -31,28 +31,53 @@ proc marker_nets {report} {
 
 # ROUTE OF SOME NETS
 # The router routes every net that has a guide, and a routed database keeps the guides of all nets, so a route on it
-# would take the whole block again over its own wires. Every net but those given loses its guides, so that the
-# router keeps their wires and routes only the given nets.
+# would take the whole block again over its own wires. Every net but those given hands its guides to held_guides, so
+# that the router keeps its wires and routes only the given nets.
+set held_guides {}
+
 proc keep_guides {nets} {
+  global held_guides
   set kept 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
-    if {[dict exists $nets [$net getName]]} {
+    set name [$net getName]
+    if {[dict exists $nets $name]} {
       incr kept [expr {[llength [$net getGuides]] > 0}]
-    } else {
-      $net clearGuides
+      continue
     }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      dict lappend held_guides $name [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] [$box xMin] \
+        [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
   }
   puts "Reroute: [dict size $nets] nets to route, $kept of them with guides"
   if {$kept != [dict size $nets]} {
-    error "the global route left [expr {[dict size $nets] - $kept}] of the nets to route without guides"
+    error "[expr {[dict size $nets] - $kept}] of the nets to route have no guides"
   }
 }
 
+proc restore_guides {net} {
+  global held_guides
+  set tech [[ord::get_db] getTech]
+  if {![dict exists $held_guides [$net getName]]} {
+    error "no guides held for [$net getName]"
+  }
+  foreach guide [dict get $held_guides [$net getName]] {
+    lassign $guide layer via_layer x_min y_min x_max y_max congested terminal
+    set box [odb::new_Rect $x_min $y_min $x_max $y_max]
+    set restored [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $box $congested]
+    $restored setIsConnectedToTerm $terminal
+  }
+  dict unset held_guides [$net getName]
+}
+
 # The router can stop with DRT-1231 on a pin without an access point, on a net that was not given but whose
-# neighbours moved (run 12: the scan enable pin of gen_lane[0].u_lane.slot_progress[170]). The nets that it names
-# are routed again with the others, up to three times. Its messages go to a file of their own, from which the pins
-# are read, and any other error stops the stage. NETS names a dict variable of the caller, which gains those nets.
+# neighbours moved (run 12: the scan enable pin of gen_lane[0].u_lane.slot_progress[170]). Each net that it names
+# gets its guides back and loses its wires, and the route runs again with it, up to three times. The router's
+# messages go to a file of their own, from which the pins are read, and any other error stops the stage. NETS_NAME
+# names a dict variable of the caller, which gains those nets.
 proc reroute {nets_name log_stem report} {
   upvar 1 $nets_name nets
   set block [ord::get_db_block]
@@ -63,8 +88,8 @@ proc reroute {nets_name log_stem report} {
     }
   }
   global_route -end_incremental
+  keep_guides $nets
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    keep_guides $nets
     set log ${log_stem}_$attempt.log
     utl::teeFileBegin $log
     set failed [catch {detailed_route -output_drc $report -verbose 1} message]
@@ -78,19 +103,23 @@ proc reroute {nets_name log_stem report} {
     if {$pins eq "" || $attempt == 4} {
       error "detailed route: $message"
     }
-    global_route -start_incremental
     foreach {line pin} $pins {
-      set iterm [$block findITerm $pin]
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm $pin]
+      }
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "DRT-1231 names $pin, which has no net in the database"
       }
       set net [$iterm getNet]
       puts "Reroute: $pin has no access point, so [$net getName] is routed again"
-      dict set nets [$net getName] $net
+      if {![dict exists $nets [$net getName]]} {
+        restore_guides $net
+        dict set nets [$net getName] $net
+      }
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    global_route -end_incremental
   }
 }

@@ -45,6 +45,12 @@ Run   Date       Stage reached  WNS       TNS      Hold      Overflow   DRC    A
 19    2026-12-26 GDS and        +27.4 ps  0        +6.1 ps   0          482    14,921 um2
                  sign-off       (ECO)     (ECO)    (ECO)                (ECO
                  (release 1.1)                                          route)
+20    2026-12-27 ECO (stopped)  +26.2 ps  0        +4.6 ps   0          696
+                                (global            (global              (full
+                                route)             route)               check)
+21    2026-12-27 route repair   +23.9 ps  0        -6.9 ps   0          724
+                 (stopped)      (global            (global              (full
+                                route)             route)               check)
 ===== ========== ============== ========= ======== ========= ========== ====== ============
 
 Records:
@@ -88,3 +94,7 @@ Records:
 - Run 19 (run19.rst) is release 1.1: one ``make signoff`` from a fresh clone of a80a365. Its tree stage's and final
   databases equal run 18's byte for byte, and its sign-off run gave SIGNOFF PASS with run 18's figures, the first
   that one ``make signoff`` from a clean checkout gave.
+- Runs 20 and 21 (run20.rst) rebuilt release 1.1 and then built the spare cells and the 110 um macro reach. Run 20
+  found that the ECO's route took the whole block again and that the router's own checker reads 696 markers on a route
+  that the router had ended at none. Run 21 reached the route check and its repair, with 117.0 ps of skew at global
+  route.

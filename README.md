@@ -6,7 +6,19 @@ The block is one flat ASAP7 level, `rhea_ess`, at 850 MHz (1.176 ns) at SS, 0.63
 
 ![Final layout of flow run 19, release 1.1](runs/layout.png)
 
-**Status: signed off. Release 1.1, commit a80a365, gave SIGNOFF PASS in one `make signoff` from a clean checkout (flow run 19), and the project's own checks passed after it.** Setup +26.9 ps and hold +6.2 ps in every mode, no slew miss, clock skew 65.8 ps and IR drop 1.91% at worst. Open items remain, listed at the end; none is a sign-off check.
+**Status: release 1.1 is signed off. Release 1.2 is in preparation and has had no release run.** Release 1.1, commit a80a365, gave SIGNOFF PASS in one `make signoff` from a clean checkout (flow run 19), and the project's own checks passed after it: setup +26.9 ps and hold +6.2 ps in every mode, no slew miss, clock skew 65.8 ps and IR drop 1.91% at worst. The commits after it change the flow for release 1.2 (below), and the targets table stays that of run 19 until a release run of these changes.
+
+## Release 1.2, in preparation
+
+Release 1.2 keeps the frozen RTL and adds what a metal-only change needs. These are in the flow now, judged by flow runs 20 and 21 (runs/run20.rst), neither of which reached the final stage:
+
+- Spare cells: 29 groups of 13 cells (0.91% of cells, 0.81% of cell area) placed after global placement, their flops stitched into the chains (16 chains of 434 to 435 flops, no link over 38.0 um) and a spare map at placement and at the final stage (doc/integration.rst, Spare cells).
+- Macro clock taps within 110 um, and `make checks` fails when a macro clock pin stands outside 60 +/- 15 ps ahead of the registers' mean at SS (`macro_clock`). On run 21's tree every macro stands 51.7 to 66.7 ps ahead on the tree's estimate.
+- Router markers: the router's own checker found 696 markers on run 20's route, which the router had ended at none, and the ECO's route had taken every net of the block again. Each route is now checked on the whole block, the nets that its markers name are routed again with every other wire held, and the ECO routes only its changed nets and fails on a marker left.
+- The hand-off SDCs time shift as sign-off does (0 unconstrained endpoints, 9,580 before), and `views_sdc` fails on an unconstrained endpoint without a written reason (287 in MBIST, with their reason).
+- ECO 1 (release 1.3) is prepared in `eco/`: the RTL, bench, model and design patches, the ECO script on release 1.2's final database and its sign-off configuration. It has not run on a release 1.2 database.
+
+Open before a release run: at global route run 21's tree read 117.0 ps of skew (run 20: 77.2 ps), because two leaf split buffers 68 um from their parent buffer carry the latest sinks, so the tree stage must change first. The route repair and the ECO's route have not yet been seen to end clean.
 
 ## Release 1.1
 
@@ -74,9 +86,9 @@ The frozen netlist measures 5,548.9 um2 of standard cells and 8,146.0 um2 of mac
 Tools the project needs: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout and the ASAP7 platform of the flow.
 
 - `make ci` is the test command, and `.ci/run` calls it. It runs `signoff run signoff/rhea_ess.toml --only lock,design,bench,mutants,coverage`, the mutant proofs, the flow through placement, `signoff run --early` on the placed database, the floorplan check with its bad cases, and the scan chain check on the placed database. On a clean checkout of 13005f3, with an empty HOME, `.ci/run` passed in 24 minutes (1,416 s) while a sign-off run shared the machine.
-- `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make eco` and `make final` build each stage under `build/flow/` (or `FLOW_BUILD=`). A stage is rebuilt when the content of its inputs changes, and each stage saves its database.
+- `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make eco` and `make final` build each stage under `build/flow/` (or `FLOW_BUILD=`). A stage is rebuilt when the content of its inputs changes, and each stage saves its database. The route and ECO stages end with the router's own check of the whole block (flow/route_check.tcl) and stop on a marker left.
 - `make views` writes the hand-off views beside the final database: GDS, LEF (supply pins on M9 under the bump pads), Liberty at each corner (one session a corner), the netlist, the SPEF of each corner, an SDC for each mode, the STIL scan protocol and the SVF MBIST protocol.
-- `make checks` runs the project's own checks on the final build: the scan shift played from the STIL file, the MBIST played from the SVF file, unknown outputs after reset, SLVT share, hold buffers, scan chains, lockup latches by cause, clock slew, and the read-back of every view with the port budgets. `make checks_cases` shows each of them failing on a bad input.
+- `make checks` runs the project's own checks on the final build: the scan shift played from the STIL file, the MBIST played from the SVF file, unknown outputs after reset, SLVT share, hold buffers, scan chains, lockup latches by cause, clock slew, each macro clock pin's offset at SS, and the read-back of every view with the port budgets and a written reason for every unconstrained endpoint. `make checks_cases` shows each of them failing on a bad input.
 - `make mutant_proofs` proves the four mutant survivors of the general draw equivalent (17, 18, 26 and 32, see Open items) and fails on six bad inputs: three mutants that the bench catches and three broken copies of the lane, the S4 and S5 logic and the MBIST march.
 - `make test_power` measures power at TT in MBIST and in scan shift from the netlist benches' activity, and `make test_power_cases` shows it failing on a dump of the wrong scope and on a window past the march.
 - `make macro_offsets` gives each macro clock pin's offset from the registers' mean at SS and FF on the final extraction, read as sign-off reads skew.
@@ -100,8 +112,8 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 
 signoff/pending holds no row, and release 1.1 is signed off. These items are the plan's own targets or weaknesses that sign-off does not judge, and what was not run.
 
-- Macro clock offsets: on run 18's extraction, which run 19 repeats, nine of ten macros stand 52.8 to 73.3 ps ahead of the registers' mean at SS, read by `make macro_offsets` as sign-off reads skew. Lane 1's upper context macro stands 36.0 ps ahead, 9 ps short of the window, although its buffer is already SLVT. The buffer taps a tree net 141 um away, whose wire the extraction reads about 26 ps slower than the tree's estimate; a shorter reach in the tree stage is not yet tried. Setup and hold are met in every mode all the same.
-- The ECO's detailed route stops with DRT-1231 at the scan enable pin of `u_builder.group1[2]` in runs 13 to 19, and its retry stalls at 482 router markers in runs 18 and 19, which sign-off's routing check and DRC deck pass. Most of the markers are spacings to the rails at BUFx16f clock buffer pins, on wires that the ECO's routes drew; taking the non-default rule off their nets did not change the count, and their cause is not found. The ECO took 101 minutes in run 18 and 108 in run 19.
+- Macro clock offsets: on run 18's extraction, which run 19 repeats, nine of ten macros stand 52.8 to 73.3 ps ahead of the registers' mean at SS, read by `make macro_offsets` as sign-off reads skew, and lane 1's upper context macro 36.0 ps ahead, 9 ps short of the window, on a tap 141 um away. The tree stage now reaches 110 um at most (lane 1's upper context macro takes a tap 44 um away on run 21's tree), which no extraction has measured yet.
+- The ECO's detailed route stopped with DRT-1231 at the scan enable pin of `u_builder.group1[2]` in runs 13 to 19, and its retry stalled at 482 router markers in runs 18 and 19, which sign-off's routing check and DRC deck passed; the ECO took 108 minutes in run 19. Run 20 found the cause: the ECO routed the whole block again, and the route stage left 696 markers that the router's own count missed. The fix is in the flow, but no run has yet shown a clean ECO or an ECO within 30 minutes.
 - Mutants: sign-off still counts four survivors of the general draw, since it does not read the project's proofs. `make mutant_proofs` proves 18, 26 and 32 equivalent, and 17 (lane 1's clock gate held open by an inverted test enable) in three parts: the lane against its copy up to a swap of slots 0 and 1 (k-induction, depth 3), the S4 and S5 logic alike from any state, and the MBIST engine's protocol at lane 1 (PDR). The proof of 17 assumes a reset before use (without one, lane 1's `disp_ready` can differ from power-up), models the clock gate as an enable, and rests on two facts read from the RTL but not proved: the node store answers lane 1 the same for the same valid requests, and the block reads the lane's request fields only with `nreq_valid` and its segment data only with `seg_push`.
 - Bench time: sign-off notes that the bench's runs took 48 s together in run 19 (55 s in run 18), over the 40 s above which it calls gatesim and mutants slow, on a machine that ran other checks beside them.
 - The DRC deck draws 59 of the die's 294 windows a run. On run 18's GDS the sign-off draw and two more (`signoff run --only drc --seed 2` and `--seed 3`, 26,216 and 28,111 markers in stock rules) passed, as `--seed 2` and `--seed 3` did on run 13's GDS. The draws may overlap, and no run has covered every window.
