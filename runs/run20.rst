@@ -74,9 +74,22 @@ before a release run. After the repair at global route setup read +23.9 ps and h
 
 The detailed route was ended by the machine's memory limit in its second pass and was run again from the global
 route's database at 12 threads; it ended at no marker in its fifth pass. The route check then found 724 markers on
-303 nets, and the first repair round routed those nets again.
+303 nets. The first repair round routed those nets alone (303 of 47,000 with guides); its passes read 3,512 markers,
+then 648, and in its third pass the router stopped with DRT-1231::
+
+    [ERROR DRT-1231] Pin u_frontend.skid_data\[38\]$_DFFE_PP_/SI does not have access point
+
+The retry gave that pin's net no guides, since the incremental global route routes only nets whose connections
+changed, and the round stopped. A net that DRT-1231 names now gets back the guides that it held (7123349). The round
+was started again with that change and had not reached the retry when the session ended its runs, so no route check
+after a repair has been read yet.
 
 What was not run
 ----------------
 
-- Neither run reached the ECO's reroute, the final stage, the views, sign-off or the own checks.
+- Neither run reached the ECO's reroute, the final stage, the views, sign-off or the own checks, so the route
+  repair, the ECO's time and markers, the macro clock offsets on an extraction, the spare cells after routing and
+  the hand-off views of shift and MBIST on a final netlist are all still to be seen.
+- The ten ECO markers that the release review asked for were not read one by one, since run 20's ECO database was
+  lost with the stage. The figures above come from the ECO's log and the route check.
+- Both runs shared the machine with other runs; memory ran out twice and ended a stage each time.
