@@ -81,8 +81,9 @@ then 648, and in its third pass the router stopped with DRT-1231::
 
 The retry gave that pin's net no guides, since the incremental global route routes only nets whose connections
 changed, and the round stopped. A net that DRT-1231 names now gets back the guides that it held (7123349). The round
-was started again with that change and had not reached the retry when this record was written, so no route check
-after a repair has been read yet.
+was started again with that change. It repeated the passes and the stop, gave ``_05436_`` its held guides back and
+started the route again, which had not ended when this record was written, so no route check after a repair has been
+read yet.
 
 What was not run
 ----------------
