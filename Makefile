@@ -22,14 +22,15 @@ FLOORPLAN_KEY := $(firstword $(shell echo '$(SYNTH_KEY) $(call hash,flow/setting
 PDN_KEY := $(firstword $(shell echo $(FLOORPLAN_KEY) $(call hash,flow/pdn.tcl flow/pdn_grid.tcl) | sha256sum))
 PLACE_KEY := $(firstword $(shell echo '$(PDN_KEY) $(call hash,flow/place.tcl flow/spares.tcl flow/scan.tcl flow/scan_report.tcl flow/spare_map.tcl constraints/*.sdc) $(DONT_USE_CELLS)' | sha256sum))
 CTS_KEY := $(firstword $(shell echo $(PLACE_KEY) $(call hash,flow/corners.tcl flow/clock_trim.tcl flow/cts.tcl) | sha256sum))
-ROUTE_KEY := $(firstword $(shell echo $(CTS_KEY) $(call hash,flow/route.tcl flow/reroute.tcl flow/route_check.tcl flow/route_repair.tcl) | sha256sum))
-ECO_KEY := $(firstword $(shell echo $(ROUTE_KEY) $(call hash,flow/extract.tcl flow/eco.tcl flow/lockup.tcl flow/scan_report.tcl flow/reroute.tcl flow/route_check.tcl flow/route_repair.tcl) | sha256sum))
+ROUTE_KEY := $(firstword $(shell echo $(CTS_KEY) $(call hash,flow/route.tcl) | sha256sum))
+CLEAN_KEY := $(firstword $(shell echo $(ROUTE_KEY) $(call hash,flow/reroute.tcl flow/route_check.tcl flow/route_repair.tcl) | sha256sum))
+ECO_KEY := $(firstword $(shell echo $(CLEAN_KEY) $(call hash,flow/extract.tcl flow/eco.tcl flow/lockup.tcl flow/scan_report.tcl) | sha256sum))
 FINAL_KEY := $(firstword $(shell echo $(ECO_KEY) $(call hash,flow/final.tcl flow/skew_trim.tcl flow/scan_report.tcl flow/spare_map.tcl) | sha256sum))
 
 stamp = $(FLOW_BUILD)/keys/$(1)-$(2)
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan pdn place cts route eco final check_floorplan check_floorplan_cases
+.PHONY: synth floorplan pdn place cts route clean_route eco final check_floorplan check_floorplan_cases
 
 synth: $(call stamp,synth,$(SYNTH_KEY))
 floorplan: $(call stamp,floorplan,$(FLOORPLAN_KEY))
@@ -37,6 +38,7 @@ pdn: $(call stamp,pdn,$(PDN_KEY))
 place: $(call stamp,place,$(PLACE_KEY))
 cts: $(call stamp,cts,$(CTS_KEY))
 route: $(call stamp,route,$(ROUTE_KEY))
+clean_route: $(call stamp,clean,$(CLEAN_KEY))
 eco: $(call stamp,eco,$(ECO_KEY))
 final: $(call stamp,final,$(FINAL_KEY))
 
@@ -89,12 +91,18 @@ route_clean = for round in 0 1 2; do \
 $(call stamp,route,$(ROUTE_KEY)): $(call stamp,cts,$(CTS_KEY))
 	rm -f $(FLOW_BUILD)/keys/route-*
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_route.log
-	$(call route_clean,$(FLOW_BUILD)/5_route.odb,5_route)
 	touch $@
 
-$(call stamp,eco,$(ECO_KEY)): $(call stamp,route,$(ROUTE_KEY))
+# The marker check and repair work on a copy of the routed database, so that a change to them starts again from it.
+$(call stamp,clean,$(CLEAN_KEY)): $(call stamp,route,$(ROUTE_KEY))
+	rm -f $(FLOW_BUILD)/keys/clean-*
+	cp $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_3_clean.odb
+	$(call route_clean,$(FLOW_BUILD)/5_3_clean.odb,5_clean)
+	touch $@
+
+$(call stamp,eco,$(ECO_KEY)): $(call stamp,clean,$(CLEAN_KEY))
 	rm -f $(FLOW_BUILD)/keys/eco-*
-	EXTRACT_DB=$(FLOW_BUILD)/5_route.odb EXTRACT_SPEF=$(FLOW_BUILD)/eco/5_route.spef \
+	EXTRACT_DB=$(FLOW_BUILD)/5_3_clean.odb EXTRACT_SPEF=$(FLOW_BUILD)/eco/5_clean.spef \
 	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_eco.log
 	$(call route_clean,$(FLOW_BUILD)/6_eco.odb,6_eco)

@@ -131,11 +131,11 @@ proc is_leaf {net} {
   return 0
 }
 
-set split_nets 0
-set split_buffers 0
-set cloned_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0 || ![is_leaf $net]} continue
+# SPLIT_NET gives each group of NET's loads that spans at most GROUP_LIMIT um a driver of its own at the group's
+# centre: a copy of NET's driver on the same input where that is a buffer, else a buffer behind it. It returns the
+# number of buffers added.
+proc split_net {net group_limit} {
+  set block [ord::get_db_block]
   set driver ""
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -145,11 +145,11 @@ foreach net [$block getNets] {
       lappend sinks $iterm
     }
   }
-  if {$driver eq "" || [lindex [pin_span [concat $driver $sinks]] 0] <= 40.0} continue
   set driver_inst [$driver getInst]
   set clone [string match BUF* [[$driver_inst getMaster] getName]]
   set first 1
-  foreach group [split_groups $sinks 30.0] {
+  set added 0
+  foreach group [split_groups $sinks $group_limit] {
     set sx 0
     set sy 0
     foreach iterm $group {
@@ -158,7 +158,7 @@ foreach net [$block getNets] {
       incr sy $y
     }
     set n [llength $group]
-    set master $split_master
+    set master $::split_master
     if {$clone} {
       set master [$driver_inst getMaster]
     }
@@ -169,10 +169,10 @@ foreach net [$block getNets] {
       set first 0
       continue
     }
-    set buffer [odb::dbInst_create $block $master leaf_split_buffer_$split_buffers]
+    set buffer [odb::dbInst_create $block $master leaf_split_buffer_$::split_buffers]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set group_net [odb::dbNet_create $block leaf_split_$split_buffers]
+    set group_net [odb::dbNet_create $block leaf_split_$::split_buffers]
     $group_net setSigType CLOCK
     foreach iterm $group {
       $iterm connect $group_net
@@ -183,14 +183,53 @@ foreach net [$block getNets] {
       [$buffer findITerm A] connect $net
     }
     [$buffer findITerm Y] connect $group_net
-    incr split_buffers
+    incr ::split_buffers
+    incr added
   }
-  incr split_nets
-  if {$clone} {
+  return $added
+}
+
+set split_buffers 0
+set split_nets 0
+set cloned_nets 0
+set parents {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0 || ![is_leaf $net]} continue
+  set driver [driver_of $net]
+  if {$driver eq ""} continue
+  set sinks [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  if {[lindex [pin_span [concat $driver $sinks]] 0] <= 40.0} continue
+  set cloned [string match BUF* [[[$driver getInst] getMaster] getName]]
+  split_net $net 30.0
+  if {$cloned} {
+    dict set parents [[[$driver getInst] findITerm A] getNet] 1
     incr cloned_nets
   }
+  incr split_nets
 }
 puts "Leaf split: $split_nets nets, $cloned_nets of them by copies of their driver, $split_buffers buffers"
+
+# PARENT SPLIT
+# The copies join their driver's input net, which the router lays on the clock layers. In run 21 that gave the nets
+# above the leaves up to 32 loads over 163 um, where the builder had made 18 over 107 um in run 20, and the global
+# route's wires added 55 ps to the estimate on the worst of them. A parent net that the copies leave spanning more
+# than 100 um with its driver is split in the same way into groups of at most 60 um, once, where a buffer drives its
+# driver's input: a clock gate there would take the copies' load, and in a first trial put its branch 220 ps late.
+set parent_nets 0
+set parent_buffers $split_buffers
+dict for {net flag} $parents {
+  set driver [driver_of $net]
+  if {$driver eq "" || [llength [$net getBTerms]] > 0 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set above [driver_of [[[$driver getInst] findITerm A] getNet]]
+  if {$above eq "" || ![string match BUF* [[[$above getInst] getMaster] getName]]} continue
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  if {[lindex [pin_span [concat $driver $loads]] 0] <= 100.0} continue
+  split_net $net 60.0
+  incr parent_nets
+}
+puts "Parent split: $parent_nets nets, [expr {$split_buffers - $parent_buffers}] buffers"
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db $build/5_route.odb
+read_db $build/5_3_clean.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -10,7 +10,7 @@ set reports $build/reports
 # EXTRACTED PARASITICS
 # The kit has one set of extraction rules, so both corners read the same SPEF, which flow/extract.tcl writes.
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco/5_route.spef
+  read_spef -corner $corner $build/eco/5_clean.spef
 }
 
 # Both corners take the FF sign-off's early macro derate, which only hold checks see.
