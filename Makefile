@@ -219,15 +219,15 @@ clean_flow:
 	rm -rf $(FLOW_BUILD)/keys $(FLOW_BUILD)/synth $(FLOW_BUILD)/final $(FLOW_BUILD)/eco $(FLOW_BUILD)/objects \
 	  $(FLOW_BUILD)/[2-6]_*.odb
 
-# The run writes its figures to runs/signoff.csv. The project's own checks run after it whatever its verdict, and
-# the target fails if either does.
+# The run applies sign-off's release bars and writes its figures to runs/signoff.csv. The project's own checks run
+# after it whatever its verdict, and the target fails if either does.
 SIGNOFF_JOBS := 14
 
 signoff: clean_flow
 	$(MAKE) views
 	status=0; \
-	signoff run signoff/rhea_ess.toml -D build=$(FLOW_BUILD) --out $(FLOW_BUILD)/signoff --record -j $(SIGNOFF_JOBS) \
-	  || status=$$?; \
+	signoff run signoff/rhea_ess.toml -D build=$(FLOW_BUILD) --out $(FLOW_BUILD)/signoff --release --record \
+	  -j $(SIGNOFF_JOBS) || status=$$?; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
