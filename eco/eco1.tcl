@@ -570,74 +570,13 @@ dict for {name item} $used {
 }
 
 # INCREMENTAL ROUTE
-# Fillers stay where they are, since no cell moves.
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# Fillers stay where they are, since no cell moves. Only the changed nets are routed, with every other wire held
+# (flow/reroute.tcl), and a net that DRT-1231 names is routed with them. Any marker left stops the ECO.
 global_route -end_incremental
+source [file join [file dirname [info script]] .. flow reroute.tcl]
 set_thread_count $::env(NUM_CORES)
-
-# An ECO's route can stop with DRT-1231 on a pin without an access point, on a net that it did not touch. The wires
-# of the nets that it names are destroyed too and the route is run again, up to three times.
-proc eco_detailed_route {} {
-  global eco reports block changed
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    set log $eco/logs/eco1_route_$attempt.log
-    utl::teeFileBegin $log
-    set failed [catch {detailed_route -output_drc $reports/eco1_drc.rpt -verbose 1} message]
-    utl::teeFileEnd
-    if {!$failed} {
-      return
-    }
-    set file [open $log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-    close $file
-    if {$pins eq "" || $attempt == 4} {
-      error "detailed route of ECO 1: $message"
-    }
-    foreach {line pin} $pins {
-      set net [[$block findITerm $pin] getNet]
-      puts "ECO 1 route: $pin has no access point, so the wires of [$net getName] are destroyed"
-      dict set changed [$net getName] $net
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
-
-proc marker_nets {} {
-  set file [open $::reports/eco1_drc.rpt]
-  set text [read $file]
-  close $file
-  set nets {}
-  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
-    if {$name ni {VDD VSS}} {
-      dict set nets [string map {\\ {}} $name] 1
-    }
-  }
-  return [list [regexp -all {violation type:} $text] [dict keys $nets]]
-}
-
-eco_detailed_route
-lassign [marker_nets] markers names
-if {$markers} {
-  puts "ECO 1 route: $markers markers on [llength $names] nets, which are routed again"
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "ECO 1's route names net $name, which is not in the database"
-    }
-    dict set changed $name $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  eco_detailed_route
-  lassign [marker_nets] markers names
-}
+reroute changed $eco/logs/eco1_route $reports/eco1_drc.rpt
+set markers [marker_count $reports/eco1_drc.rpt]
 set marker_line "Router markers left by ECO 1: $markers"
 puts $marker_line
 if {$markers} {

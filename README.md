@@ -86,14 +86,14 @@ The frozen netlist measures 5,548.9 um2 of standard cells and 8,146.0 um2 of mac
 Tools the project needs: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout and the ASAP7 platform of the flow.
 
 - `make ci` is the test command, and `.ci/run` calls it. It runs `signoff run signoff/rhea_ess.toml --only lock,design,bench,mutants,coverage`, the mutant proofs, the flow through placement, `signoff run --early` on the placed database, the floorplan check with its bad cases, and the scan chain check on the placed database. On a clean checkout of 13005f3, with an empty HOME, `.ci/run` passed in 24 minutes (1,416 s) while a sign-off run shared the machine. `make ci NUM_CORES=3` passed on a clean clone of f6adbc3 in 34 minutes, beside a 12-thread route.
-- `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make eco` and `make final` build each stage under `build/flow/` (or `FLOW_BUILD=`). A stage is rebuilt when the content of its inputs changes, and each stage saves its database. The route and ECO stages end with the router's own check of the whole block (flow/route_check.tcl) and stop on a marker left.
+- `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make clean_route`, `make eco` and `make final` build each stage under `build/flow/` (or `FLOW_BUILD=`). A stage is rebuilt when the content of its inputs changes, and each stage saves its database. `make clean_route` runs the router's own check of the whole block (flow/route_check.tcl) on a copy of the routed database, routes again the nets that its markers name, and stops on a marker left after two rounds; the ECO stage ends with the same check and repair.
 - `make views` writes the hand-off views beside the final database: GDS, LEF (supply pins on M9 under the bump pads), Liberty at each corner (one session a corner), the netlist, the SPEF of each corner, an SDC for each mode, the STIL scan protocol and the SVF MBIST protocol.
 - `make checks` runs the project's own checks on the final build: the scan shift played from the STIL file, the MBIST played from the SVF file, unknown outputs after reset, SLVT share, hold buffers, scan chains, lockup latches by cause, clock slew, each macro clock pin's offset at SS, and the read-back of every view with the port budgets and a written reason for every unconstrained endpoint. `make checks_cases` shows each of them failing on a bad input.
 - `make mutant_proofs` proves the four mutant survivors of the general draw equivalent (17, 18, 26 and 32, see Open items) and fails on six bad inputs: three mutants that the bench catches and three broken copies of the lane, the S4 and S5 logic and the MBIST march.
 - `make test_power` measures power at TT in MBIST and in scan shift from the netlist benches' activity, and `make test_power_cases` shows it failing on a dump of the wrong scope and on a window past the march.
 - `make macro_offsets` gives each macro clock pin's offset from the registers' mean at SS and FF on the final extraction, read as sign-off reads skew.
 - `IR_DB=... IR_POWER=... IR_OUT=... openroad -exit scripts/ir_grid.tcl` is the flow's own static IR analysis, fed from the bump map (`IR_REGRID=1` rebuilds this flow's grid on a finished layout first, `IR_SHORTED` takes layers out of the resistance). `scripts/grid_tracks.tcl` gives the grid's share of the M5 to M7 tracks.
-- `make signoff` rebuilds every stage from a clean checkout to GDS, writes the views, runs `signoff run signoff/rhea_ess.toml --record -j 14` and then `make checks` whatever the verdict, and fails if either fails.
+- `make signoff` rebuilds every stage from a clean checkout to GDS, writes the views, runs `signoff run signoff/rhea_ess.toml --release --record -j 14` and then `make checks` whatever the verdict, and fails if either fails.
 - `make picture` draws runs/layout.png from the final database.
 - `make eco1_sources` and `make eco1_synth` apply the ECO 1 patches of `eco/` to a copy of the sources in `build/eco1/` and synthesise the reference netlist. `make eco1` runs ECO 1 on release 1.2's final database and streams its GDS, and `make eco1_views` and `make eco1_checks` write the ECO's hand-off views and play the project's checks on them. Its sign-off configuration is `signoff/rhea_ess_eco1.toml` (plan, "ECO 1 in metal").
 
