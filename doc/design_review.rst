@@ -226,5 +226,5 @@ A reading of the plan's spare cells and ECO 1, of the interface, the merge and T
    * - R26
      - With the spare groups in, the tree read 117.0 ps of skew at global route against 77.2 ps without them, because the latest sinks hang from leaf split buffers 68 um from their parent buffer, a wire the tree's estimate misses.
      - high
-     - Not yet fixed. The tree must change before a release run.
-     - global route of flow run 21
+     - The leaf split's copies had spread the nets above the leaves (up to 32 loads over 163 um, against 18 over 107 um in run 20), and the global route's wires added up to 55 ps to the estimate there. Such a net that spans more than 100 um with its driver is now split into groups of at most 60 um with copies of its buffer, where a buffer feeds it. On run 21's placement that read 95.0 ps at global route, hold +9.5 ps and setup +16.9 ps. The worst setup path at global route launches at 430.5 ps and captures at 343.6 ps, so the remaining skew costs setup there.
+     - global route of flow runs 21 and 22 (runs/run22.rst); not yet closed: 95.0 ps is over run 20's 77.2 ps

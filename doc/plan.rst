@@ -104,7 +104,7 @@ The first estimate was 6,500 um2 of standard cells (8,000 flops at 0.36 um2 and 
 - The TAP, ``mbist_ctrl`` and ``test_ctrl`` sit near the south centre. Scan pins are spread along the south edge, one pair per 12.5 um.
 - Signals use M1 to M7. The mesh that carries current across the block is on M8 (horizontal) and M9 (vertical), fed from the chip's bumps (see Power grid below). Below it there are only the M1/M2 rails, M5 straps that tie the rails and the macros' M4 supply pins, and via stacks from M5 to M8.
 - ``clk`` enters at the south centre. The tree clocks the macros about 60 ps ahead of the flops, through a buffer at each macro's clock pins, which meets the macros' 50 ps hold without delay chains. Each macro clock pin has a target of 60 +/- 15 ps ahead of the registers' mean at SS, and the clock stage fails when one misses it. Skew is measured over flops.
-- The router lays clock leaves, the nets with register clock pins, on M2 and M3 like signals, and it has no per-net layer rule to lift them onto the clock layers. So no leaf spans more than 40 um with its driver: longer ones are split into groups of at most 30 um, each driven by a copy of the leaf's own buffer, which keeps the tree's depth. The leaves are trimmed on the tree's estimate, and skew is reported again on global-route parasitics, which follow the extracted arrivals far more closely (run 12: within a spread of 37 ps against 73 ps). A second trim there, with a buffer on every leaf more than 55 ps early, made the skew worse in run 13 and was taken out.
+- The router lays clock leaves, the nets with register clock pins, on M2 and M3 like signals, and it has no per-net layer rule to lift them onto the clock layers. So no leaf spans more than 40 um with its driver: longer ones are split into groups of at most 30 um, each driven by a copy of the leaf's own buffer, which keeps the tree's depth. The copies join their buffer's input net, and a net above the leaves that they leave spanning more than 100 um with its driver is split in the same way into groups of at most 60 um, where a buffer feeds that net's driver (run 22: 4 nets, 17 buffers). Without it, run 21's nets above the leaves took up to 32 loads over 163 um, and the global route's wires added 55 ps to the tree's estimate on the worst. The leaves are trimmed on the tree's estimate, and skew is reported again on global-route parasitics, which follow the extracted arrivals far more closely (run 12: within a spread of 37 ps against 73 ps). A second trim there, with a buffer on every leaf more than 55 ps early, made the skew worse in run 13 and was taken out.
 
 Power grid
 ----------

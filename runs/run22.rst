@@ -1,0 +1,76 @@
+Run 22: the parent split, and a release candidate
+=================================================
+
+Run 22 is one ``make signoff NUM_CORES=12`` from a fresh clone of 2b78a5b into an empty build folder, started on
+2026-12-27 at 15:28 as a candidate for release 1.2. Before it, four variants of the tree stage ran at 3 threads on
+run 21's placement (spare groups in, 110 um macro reach) to global route, to judge R26 there. The record below gives
+those trials, the router checker's markers read window by window, and the stages of run 22 as far as they ran.
+
+The tree at global route (R26)
+------------------------------
+
+A read-only probe compared, for every clock net, the wire delay from its driver to its latest load on the tree's
+estimate (M5's resistance, placement) and on global-route parasitics. On run 21's global route the largest differences
+lay on the nets one level above the leaves, which the leaf split's copies had joined:
+
+=============================== ====== ======== ============ ============
+Net (run 21)                    Loads  Span     Estimate     Global route
+=============================== ====== ======== ============ ============
+``clknet_2_1__leaf_clk_regs``   32     163 um   37.4 ps      92.4 ps
+``clknet_2_2__leaf_clk_regs``   21     123 um   46.1 ps      91.6 ps
+``clknet_2_3__leaf_clk_regs``   21     113 um   45.4 ps      84.3 ps
+``clknet_2_1_0__39076_``        11     69 um    23.4 ps      61.0 ps
+=============================== ====== ======== ============ ============
+
+In run 20, without spares, the same first net had 18 loads over 107 um and read 16.7 against 21.0 ps. The fourth, in
+a gated MBIST branch, drives loads 44 um west along the macro row's south edge, where the global route laid 146 um of
+guides.
+
+============================================================ ============ ============ ========== =========
+Tree stage variant, on run 21's placement                    Skew, tree   Skew, global Setup,     Hold,
+                                                             estimate     route        global     global
+                                                                                       route      route
+============================================================ ============ ============ ========== =========
+run 21 (leaf split only)                                     84.3 ps      117.0 ps     +23.9 ps   -6.9 ps
+parent split, every net with copies (first trial)            stopped: a clock gate's branch 589 ps, 829 trim buffers
+parent split where a buffer feeds the net (cae981b)          79.6 ps      95.0 ps      +16.9 ps   +9.5 ps
+the same, clock layers M5 to M7 at global route              79.6 ps      107.7 ps     -179 ps before repair
+the same, late leaves trimmed again on global-route wires    stopped: incremental global route left congestion (GRT-0116)
+the same, split again upwards, deepest first, over 8 loads   83.7 ps      115.5 ps
+============================================================ ============ ============ ========== =========
+
+Setup and hold at global route are after its repair. The third row is in the flow (cae981b) and in run 22: 4 nets
+split into 17 copies. The worst setup path at global route then runs from ``u_builder.slot_state[1][0]``, clocked at
+430.5 ps, to lane 0's ``s5_occupied[0]``, clocked at 343.6 ps, so 87 ps of the skew comes off its margin. The latest
+sinks, ``u_pipe.data2`` at 438.8 ps, hang from a copy at (120, 94) um whose input net, ``leaf_split_142``, carries 11
+loads over 158 um: the first-level net was split before the second-level net's copies joined it. Splitting deepest
+first and upwards (the last row) moved the long wires to the first level and read worse. The clock gates' branches of
+the level-3 groups (``clknet_2_1_0__39076_`` and ``__39077_``) read 30 to 38 ps over their estimate in every variant.
+R26 therefore stays open at 95.0 ps against run 20's 77.2 ps.
+
+The router checker's markers
+----------------------------
+
+Run 21's route check named 724 markers, 582 of them on the lines between the router's windows of seven global-route
+cells (0.57 um each). The same checker (``drt::check_drc_cmd``) on windows of 17 um around them, at three offsets
+up to 1.7 um apart, found every marker that lay 4 um or more inside all three windows (14 of 14, and 3 of 3 in a
+second pair of windows), and no other. The markers are therefore the checker's findings on the layout, not on how it
+cuts the block, and the router's own count missed them. Windows of 3 um around single markers found none, so a
+check of that size shows nothing.
+
+Run 21's repair round, restarted from its routed database at 8 threads with the DRT-1231 retry of 7123349, read
+3,512 and 648 markers in its first two passes, stopped at DRT-1231 on ``u_frontend.skid_data[38]``'s SI pin, gave
+``_05436_`` its guides back, and read 4,131 and 1,238 in the retry's first two passes. It was stopped in the third at
+1,189, to give run 22's detailed route the memory.
+
+Stages of run 22
+----------------
+
+================= =========== ====================================================================
+Stage             Finished    Result
+================= =========== ====================================================================
+synthesis         15:29
+clock tree        15:43       79.6 ps on the estimate, +23.35 ps setup, +7.57 ps hold, hold
+                              buffers 2.81% of cell area, as in the 3-thread trial
+global route      15:47       95.0 ps of skew, setup +16.9 ps, hold +9.5 ps after the repair
+================= =========== ====================================================================
