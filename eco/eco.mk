@@ -45,11 +45,12 @@ $(call eco1_stamp,synth,$(ECO1_SYNTH_KEY)): | $(call eco1_stamp,sources,$(ECO1_S
 
 # ECO 1 STAGE
 # The script rewires spare cells of release 1.2's final database and writes the ECO's database, netlist, scan chain
-# report and SPEF in ECO1_BUILD/final, where the stream puts the GDS. Release 1.2's build is ECO1_BASE, which the
+# report and SPEF in ECO1_BUILD/final, where the stream puts the GDS. The router's checker then reads the whole block,
+# and any marker between nets stops the target; the ECO moves no cell, so there is no repair round with new fill. Release 1.2's build is ECO1_BASE, which the
 # runs below on the ECO's build pass on, so that they find its final stage as it is.
 ECO1_BASE ?= $(FLOW_BUILD)
 ECO1_BASE_STAMP := $(ECO1_BASE)/keys/final-$(FINAL_KEY)
-ECO1_KEY := $(firstword $(shell echo $(FINAL_KEY) $(call hash,eco/eco1.tcl) | sha256sum))
+ECO1_KEY := $(firstword $(shell echo $(FINAL_KEY) $(call hash,eco/eco1.tcl flow/route_check.tcl) | sha256sum))
 
 .PHONY: eco1 eco1_views eco1_checks
 
@@ -59,6 +60,9 @@ $(call eco1_stamp,eco,$(ECO1_KEY)): $(ECO1_BASE_STAMP)
 	rm -rf $(ECO1_BUILD)/final $(ECO1_BUILD)/keys/eco-*
 	mkdir -p $(ECO1_BUILD)/keys $(ECO1_BUILD)/logs
 	FLOW_BUILD=$(ECO1_BASE) ECO1_BUILD=$(ECO1_BUILD) $(OPENROAD) eco/eco1.tcl 2>&1 | tee $(ECO1_BUILD)/logs/6_eco1.log
+	CHECK_ROUTE_DB=$(ECO1_BUILD)/final/6_final.odb CHECK_ROUTE_REPORT=$(ECO1_BUILD)/reports/eco1_check.rpt \
+	  $(OPENROAD) flow/route_check.tcl 2>&1 | tee $(ECO1_BUILD)/logs/6_eco1_check.log
+	grep -q '^Route check between nets: 0$$' $(ECO1_BUILD)/logs/6_eco1_check.log
 	$(call stream_gds,$(ECO1_ROOT))
 	touch $@
 

@@ -1,30 +1,58 @@
 # ROUTER MARKERS
-proc marker_count {report} {
+# A marker of the router's checker names the objects that it lies between. One that names a single net lies within
+# that net: on run 22's route 626 of 714 did, most of them on the lines between the router's windows. Each of three
+# that were read lies in the gap between two vias' enclosures of one net that a wire of the same net fills, and routing
+# those nets again put 328 of them back in the same places. The router's own passes do not see them, and the deck
+# judges the merged metal. A marker between two nets, or between a net and a supply, a cell or a blockage, is a
+# conflict of the route, and the flow fails on any left.
+proc read_markers {report} {
   if {![file exists $report]} {
     error "no marker report $report"
   }
   set file [open $report]
-  set count [regexp -all {violation type:} [read $file]]
+  set text [read $file]
   close $file
+  set markers [regexp -all -inline \
+    {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([^\n]*)\) on Layer (\S+)} $text]
+  set entries [regexp -all {violation type:} $text]
+  if {[llength $markers] != 5 * $entries} {
+    error "[expr {$entries - [llength $markers] / 5}] of the $entries markers in $report could not be read"
+  }
+  set out {}
+  foreach {all type sources box layer} $markers {
+    set kind [expr {[llength $sources] == 1 && [string match net:* $sources] ? "within" : "between"}]
+    lappend out [list $kind $type $sources $box $layer]
+  }
+  return $out
+}
+
+# KIND is all, between or within.
+proc marker_count {report {kind all}} {
+  set count 0
+  foreach marker [read_markers $report] {
+    if {$kind eq "all" || [lindex $marker 0] eq $kind} {
+      incr count
+    }
+  }
   return $count
 }
 
-proc marker_nets {report} {
+proc marker_nets {report {kind all}} {
   set block [ord::get_db_block]
-  set file [open $report]
-  set text [read $file]
-  close $file
   set nets {}
-  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
-    if {$name in {VDD VSS}} continue
-    set net [$block findNet [string map {\\ {}} $name]]
-    if {$net eq "NULL"} {
-      set net [$block findNet $name]
+  foreach marker [read_markers $report] {
+    if {$kind ne "all" && [lindex $marker 0] ne $kind} continue
+    foreach {all name} [regexp -all -inline {net:(\S+)} [lindex $marker 2]] {
+      if {$name in {VDD VSS}} continue
+      set net [$block findNet [string map {\\ {}} $name]]
+      if {$net eq "NULL"} {
+        set net [$block findNet $name]
+      }
+      if {$net eq "NULL"} {
+        error "the marker report names net $name, which is not in the database"
+      }
+      dict set nets [$net getName] $net
     }
-    if {$net eq "NULL"} {
-      error "the marker report names net $name, which is not in the database"
-    }
-    dict set nets [$net getName] $net
   }
   return $nets
 }
@@ -77,8 +105,9 @@ proc restore_guides {net} {
 # neighbours moved (run 12: the scan enable pin of gen_lane[0].u_lane.slot_progress[170]). Each net that it names
 # gets its guides back and loses its wires, and the route runs again with it, up to three times. The router's
 # messages go to a file of their own, from which the pins are read, and any other error stops the stage. NETS_NAME
-# names a dict variable of the caller, which gains those nets.
-proc reroute {nets_name log_stem report} {
+# names a dict variable of the caller, which gains those nets. PASSES, where given, ends the route after that many
+# passes.
+proc reroute {nets_name log_stem report {passes 0}} {
   upvar 1 $nets_name nets
   set block [ord::get_db_block]
   global_route -start_incremental
@@ -92,7 +121,11 @@ proc reroute {nets_name log_stem report} {
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     set log ${log_stem}_$attempt.log
     utl::teeFileBegin $log
-    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+    set limit {}
+    if {$passes > 0} {
+      set limit [list -droute_end_iter $passes]
+    }
+    set failed [catch {detailed_route -output_drc $report -verbose 1 {*}$limit} message]
     utl::teeFileEnd
     if {!$failed} {
       return
