@@ -63,6 +63,40 @@ Run 21's repair round, restarted from its routed database at 8 threads with the 
 ``_05436_`` its guides back, and read 4,131 and 1,238 in the retry's first two passes. It was stopped in the third at
 1,189, to give run 22's detailed route the memory.
 
+Routing and the marker check
+----------------------------
+
+The detailed route took 44 minutes at 12 threads and ended at no marker in its seventh pass (20,335, 3,481, 2,518,
+92, 1, 1, 0). The router's checker on the whole block then read 714 markers in about two minutes. The first repair
+round (2b78a5b) routed the 304 nets that they name with every other wire held: its passes read 3,464 and 615, the
+router stopped with DRT-1231 at ``u_frontend.pkt_data[30]``'s D pin and ``gen_lane[1].u_lane.s4_t0[11]``'s SE pin,
+whose nets (``_09093_``, ``net8636``) it had not been given, and the retry read 4,063, 1,215, 1,170, 1,109 and then
+1,108 in three passes in a row. The run was stopped there at 17:34, since it would not have ended.
+
+A trial on the same routed database, with the two nets given from the start and a report after every pass, found the
+stall's cause. From the second pass on, 502 of the router's markers lay on nets that it was not routing and stood
+unchanged: 416 between such a net and a rail, almost all metal spacing on M1 and M2, 51 between two such nets and 35
+between such a net and a cell. Their wires had not changed, and the checker had found none of them on the same wires.
+The markers on the nets being routed went 107, 62, 1 and 0 in passes one to four.
+
+=================================== ======= ============= ==================
+Checker on the whole block           Markers Between nets  Within one net
+=================================== ======= ============= ==================
+run 22's route                       714     88            626
+after the trial's six passes         363     14            349
+=================================== ======= ============= ==================
+
+A marker within one net names that net alone. Of the 349 after the trial, 328 stood at the same place and of the same
+rule as before it, so routing the net again puts them back. Three were read shape by shape, on ``net7076`` (M2 metal
+spacing), ``_30622_`` (M2 end-of-line keep-out) and ``_14732_`` (M4 end-of-line keep-out): each fills the 8 to 44 nm
+between the enclosures of two vias of that net, where a wire of the same net runs through and joins them. The router's
+own passes do not see them, and the deck judges the merged metal. Markers between nets are conflicts of the route.
+
+Changes (03b4130): the check prints markers between nets and within one net, and the stage fails on any between nets
+left after two repair rounds. The repair routes the nets of the markers between nets, and it and the ECO's route end
+with their sixth pass, since the router's count holds markers that its checker does not find; the full check after
+each judges. ECO 1's route does the same, and ``make eco1`` fails on a marker between nets in the full check.
+
 Stages of run 22
 ----------------
 
@@ -73,4 +107,10 @@ synthesis         15:29
 clock tree        15:43       79.6 ps on the estimate, +23.35 ps setup, +7.57 ps hold, hold
                               buffers 2.81% of cell area, as in the 3-thread trial
 global route      15:47       95.0 ps of skew, setup +16.9 ps, hold +9.5 ps after the repair
+detailed route    16:31       no marker by the router's count in its seventh pass
+marker check      16:33       714 markers (2b78a5b)
+first repair      stopped     at 1,108 in the router's count, 17:34
 ================= =========== ====================================================================
+
+At 18:39 the clean stage of 03b4130 was started on the same routed database (``make eco NUM_CORES=12`` in the
+run's clone, pulled to 03b4130; the stages before it kept their keys).

@@ -10,15 +10,17 @@ The block is one flat ASAP7 level, `rhea_ess`, at 850 MHz (1.176 ns) at SS, 0.63
 
 ## Release 1.2, in preparation
 
-Release 1.2 keeps the frozen RTL and adds what a metal-only change needs. These are in the flow now, judged by flow runs 20 and 21 (runs/run20.rst), neither of which reached the final stage:
+Release 1.2 keeps the frozen RTL and adds what a metal-only change needs. These are in the flow now, judged by flow runs 20 to 22 (runs/run20.rst, runs/run22.rst), none of which reached the final stage:
 
 - Spare cells: 29 groups of 13 cells (0.91% of cells, 0.81% of cell area) placed after global placement, their flops stitched into the chains (16 chains of 434 to 435 flops, no link over 38.0 um) and a spare map at placement and at the final stage (doc/integration.rst, Spare cells).
-- Macro clock taps within 110 um, and `make checks` fails when a macro clock pin stands outside 60 +/- 15 ps ahead of the registers' mean at SS (`macro_clock`). On run 21's tree every macro stands 51.7 to 66.7 ps ahead on the tree's estimate.
-- Router markers: the router's own checker found 696 markers on run 20's route, which the router had ended at none, and the ECO's route had taken every net of the block again. Each route is now checked on the whole block, the nets that its markers name are routed again with every other wire held, and the ECO routes only its changed nets and fails on a marker left.
+- Macro clock taps within 110 um, and `make checks` fails when a macro clock pin stands outside 60 +/- 15 ps ahead of the registers' mean at SS (`macro_clock`). On run 22's tree every macro stands 50.1 to 69.4 ps ahead at SS on the tree's estimate after its repairs.
+- The tree stage splits the nets above the leaves that the leaf split's copies spread over more than 100 um (run 22: 4 nets, 17 buffers). With the spares, skew at global route read 95.0 ps against 117.0 without this split and 77.2 ps in run 20 without spares (R26).
+- Router markers (R21): the router's own checker reads markers on a route that the router ended at none (714 on run 22's route), and the ECO's route had taken every net of the block again. A stage of its own (`make clean_route`) checks the whole block, routes again the nets of the markers between nets with every other wire held, and stops the flow on any left after two rounds; markers within one net, which lie between two vias of one net that its own wire joins and which a new route puts back in the same places, are counted. The ECO routes only its changed nets, and the same check and repair follow it.
 - The hand-off SDCs time shift as sign-off does (0 unconstrained endpoints, 9,580 before), and `views_sdc` fails on an unconstrained endpoint without a written reason (287 in MBIST, with their reason).
+- `make signoff` runs sign-off with its release bars (`--release`).
 - ECO 1 (release 1.3) is prepared in `eco/`: the RTL, bench, model and design patches, the ECO script on release 1.2's final database and its sign-off configuration. It has not run on a release 1.2 database.
 
-Open before a release run: at global route run 21's tree read 117.0 ps of skew (run 20: 77.2 ps), because two leaf split buffers 68 um from their parent buffer carry the latest sinks, so the tree stage must change first. The route repair and the ECO's route have not yet been seen to end clean.
+Open before a release run: the skew at global route (95.0 ps, R26) costs setup there (+16.9 ps against run 20's +26.2 ps); no run has yet ended the marker repair or the ECO with no marker between nets, or the ECO within 30 minutes; each repair round restarts its route when the router stops with DRT-1231 on a pin of a net that it was not given.
 
 ## Release 1.1
 
@@ -113,7 +115,7 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 signoff/pending holds no row, and release 1.1 is signed off. These items are the plan's own targets or weaknesses that sign-off does not judge, and what was not run.
 
 - Macro clock offsets: on run 18's extraction, which run 19 repeats, nine of ten macros stand 52.8 to 73.3 ps ahead of the registers' mean at SS, read by `make macro_offsets` as sign-off reads skew, and lane 1's upper context macro 36.0 ps ahead, 9 ps short of the window, on a tap 141 um away. The tree stage now reaches 110 um at most (lane 1's upper context macro takes a tap 44 um away on run 21's tree), which no extraction has measured yet.
-- The ECO's detailed route stopped with DRT-1231 at the scan enable pin of `u_builder.group1[2]` in runs 13 to 19, and its retry stalled at 482 router markers in runs 18 and 19, which sign-off's routing check and DRC deck passed; the ECO took 108 minutes in run 19. Run 20 found the cause: the ECO routed the whole block again, and the route stage left 696 markers that the router's own count missed. The fix is in the flow, but no run has yet shown a clean ECO or an ECO within 30 minutes.
+- The ECO's detailed route stopped with DRT-1231 at the scan enable pin of `u_builder.group1[2]` in runs 13 to 19, and its retry stalled at 482 router markers in runs 18 and 19, which sign-off's routing check and DRC deck passed; the ECO took 108 minutes in run 19. Run 20 found the cause: the ECO routed the whole block again, and the route stage left 696 markers that the router's own count missed. Run 22 found that most such markers (626 of 714) lie within one net, between two vias that its own wire joins, and come back when the net is routed again, and that the router's count in a route of some nets holds markers on the held nets that its checker does not find, so that count never ends. The flow now judges each route by the checker's markers between nets, but no run has yet shown a clean ECO or an ECO within 30 minutes.
 - Mutants: sign-off still counts four survivors of the general draw, since it does not read the project's proofs. `make mutant_proofs` proves 18, 26 and 32 equivalent, and 17 (lane 1's clock gate held open by an inverted test enable) in three parts: the lane against its copy up to a swap of slots 0 and 1 (k-induction, depth 3), the S4 and S5 logic alike from any state, and the MBIST engine's protocol at lane 1 (PDR). The proof of 17 assumes a reset before use (without one, lane 1's `disp_ready` can differ from power-up), models the clock gate as an enable, and rests on two facts read from the RTL but not proved: the node store answers lane 1 the same for the same valid requests, and the block reads the lane's request fields only with `nreq_valid` and its segment data only with `seg_push`.
 - Bench time: sign-off notes that the bench's runs took 48 s together in run 19 (55 s in run 18), over the 40 s above which it calls gatesim and mutants slow, on a machine that ran other checks beside them.
 - The DRC deck draws 59 of the die's 294 windows a run. On run 18's GDS the sign-off draw and two more (`signoff run --only drc --seed 2` and `--seed 3`, 26,216 and 28,111 markers in stock rules) passed, as `--seed 2` and `--seed 3` did on run 13's GDS. The draws may overlap, and no run has covered every window.
