@@ -256,7 +256,16 @@ CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci_function ci_early ci_scan_chains
 
-ci: ci_function mutant_proofs place ci_early check_floorplan check_floorplan_cases ci_scan_chains
+ci: ci_function mutant_proofs place ci_early check_floorplan check_floorplan_cases ci_scan_chains route_check_cases
+
+# The route check's reading of a marker report: a report with markers within one net only passes, one with a marker
+# between nets or one that cannot be read fails.
+route_check_cases:
+	MARKER_REPORT=tests/cases/markers_within.rpt $(OPENROAD) scripts/marker_count.tcl | tee /dev/stderr | \
+	  grep -q '^Route check between nets: 0$$'
+	! MARKER_REPORT=tests/cases/markers_between.rpt $(OPENROAD) scripts/marker_count.tcl | tee /dev/stderr | \
+	  grep -q '^Route check between nets: 0$$'
+	! MARKER_REPORT=tests/cases/markers_unreadable.rpt $(OPENROAD) scripts/marker_count.tcl
 
 ci_function:
 	signoff run signoff/rhea_ess.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_BUILD)/function
