@@ -611,6 +611,7 @@ foreach name [lsort [dict keys $changed]] {
 
 # DATABASE, NETLIST AND SCAN REPORT
 # All are written before extraction, which drops the router's patches.
+restore_all_guides
 write_db $final/6_final.odb
 write_def $final/6_final.def
 write_verilog $final/6_final.v -remove_cells [concat [get_lib_cells */FILLER*] [get_lib_cells */TAPCELL*]]

@@ -139,6 +139,7 @@ puts $marker_line
 
 # Rows carry the implant of their threshold, so every threshold needs its own fillers.
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+restore_all_guides
 check_placement -verbose
 global_connect
 write_db $build/6_eco.odb

@@ -101,6 +101,16 @@ proc restore_guides {net} {
   dict unset held_guides [$net getName]
 }
 
+# Every held net gets its guides back before the database is written, so that a later route of some nets finds them.
+# Written without them in run 22, the first repair round left the second without guides for a net that it had held.
+proc restore_all_guides {} {
+  global held_guides
+  set block [ord::get_db_block]
+  foreach name [dict keys $held_guides] {
+    restore_guides [$block findNet $name]
+  }
+}
+
 # The router can stop with DRT-1231 on a pin without an access point, on a net that was not given but whose
 # neighbours moved (run 12: the scan enable pin of gen_lane[0].u_lane.slot_progress[170]). Each net that it names
 # gets its guides back and loses its wires, and the route runs again with it, up to three times. The router's

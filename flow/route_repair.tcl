@@ -22,6 +22,7 @@ reroute nets $build/logs/$::env(REPAIR_STEM) $reports/$::env(REPAIR_STEM).rpt $r
 
 # Rows carry the implant of their threshold, so every threshold needs its own fillers.
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+restore_all_guides
 check_placement -verbose
 global_connect
 write_db $::env(REPAIR_DB)

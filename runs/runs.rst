@@ -51,6 +51,9 @@ Run   Date       Stage reached  WNS       TNS      Hold      Overflow   DRC    A
 21    2026-12-27 route repair   +23.9 ps  0        -6.9 ps   0          724
                  (stopped)      (global            (global              (full
                                 route)             route)               check)
+22    2026-12-27 RUN22STAGE     +16.9 ps  0        +9.5 ps   0          714
+                                (global            (global              (full
+                                route)             route)               check)
 ===== ========== ============== ========= ======== ========= ========== ====== ============
 
 Records:
@@ -98,3 +101,6 @@ Records:
   found that the ECO's route took the whole block again and that the router's own checker reads 696 markers on a route
   that the router had ended at none. Run 21 reached the route check and its repair, with 117.0 ps of skew at global
   route.
+- Run 22 (run22.rst) was one ``make signoff`` from a fresh clone of 2b78a5b, with the parent split in the tree stage.
+  It found that most of the route's checker markers lie within one net and that the repair's router count never
+  ends; RUN22END
