@@ -261,10 +261,14 @@ ci: ci_function mutant_proofs place ci_early check_floorplan check_floorplan_cas
 # The route check's reading of a marker report: a report with markers within one net only passes, one with a marker
 # between nets or one that cannot be read fails.
 route_check_cases:
-	MARKER_REPORT=tests/cases/markers_within.rpt $(OPENROAD) scripts/marker_count.tcl | tee /dev/stderr | \
-	  grep -q '^Route check between nets: 0$$'
-	! MARKER_REPORT=tests/cases/markers_between.rpt $(OPENROAD) scripts/marker_count.tcl | tee /dev/stderr | \
-	  grep -q '^Route check between nets: 0$$'
+	mkdir -p $(CI_BUILD)/route_check
+	for case in within between; do \
+	  MARKER_REPORT=tests/cases/markers_$$case.rpt $(OPENROAD) scripts/marker_count.tcl \
+	    > $(CI_BUILD)/route_check/$$case.log || exit 1; \
+	  cat $(CI_BUILD)/route_check/$$case.log; \
+	done
+	grep -q '^Route check between nets: 0$$' $(CI_BUILD)/route_check/within.log
+	! grep -q '^Route check between nets: 0$$' $(CI_BUILD)/route_check/between.log
 	! MARKER_REPORT=tests/cases/markers_unreadable.rpt $(OPENROAD) scripts/marker_count.tcl
 
 ci_function:
