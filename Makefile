@@ -86,7 +86,7 @@ route_clean = for round in 0 1 2; do \
 	  grep -q '^Route check between nets: 0$$' $(FLOW_BUILD)/logs/$(2)_check_$$round.log && exit 0; \
 	  test $$round -lt 2 || { echo "$(2): router markers between nets left after two repairs"; exit 1; }; \
 	  REPAIR_DB=$(1) ROUTE_MARKERS=$(FLOW_BUILD)/reports/$(2)_check_$$round.rpt REPAIR_STEM=$(2)_repair_$$round \
-	    $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(2)_repair_$$round.log; \
+	    $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(2)_repair_$$round.log || exit 1; \
 	done
 
 $(call stamp,route,$(ROUTE_KEY)): $(call stamp,cts,$(CTS_KEY))
