@@ -187,7 +187,7 @@ A reading of flow run 13's records and of the release run found cases R18 to R21
      - The ECO's detailed route stops with DRT-1231 at the scan enable pin of ``u_builder.group1[2]`` in its second pass, on a net that the ECO did not change, and its retry stalls at about 480 markers. The ECO then takes about 100 minutes, more than the route stage.
      - medium
      - The ECO's route took every net of the block, since the routed database keeps every net's guides (510,717 guides in run 20), and the route it started from held 696 markers that the router's own count had missed. Each route is now checked on the whole block by the router's checker, the nets that its markers name are routed again with every other wire held, and the ECO routes only its changed nets and fails on a marker left.
-     - the route and ECO stages of flow runs 20 and 21 (runs/run20.rst); run 22 (runs/run22.rst) found that 626 of the route's 714 markers lie within one net and come back in the same places when it is routed again, and that the repair's router count holds markers on nets it does not route that the checker does not find; the stage now fails on markers between nets. No run has yet ended the ECO clean
+     - the route and ECO stages of flow runs 20 and 21 (runs/run20.rst); run 22 (runs/run22.rst) found that 626 of the route's 714 markers lie within one net and come back in the same places when it is routed again, and that the repair's router count holds markers on nets it does not route that the checker does not find; the stage now fails on markers between nets, and on run 22 two rounds left 9 such markers, all where they stood before, which the router's passes do not see. No run has yet ended the marker stage or the ECO clean
 
 Spare cells and ECO 1
 ---------------------

@@ -113,4 +113,36 @@ first repair      stopped     at 1,108 in the router's count, 17:34
 ================= =========== ====================================================================
 
 At 18:39 the clean stage of 03b4130 was started on the same routed database (``make eco NUM_CORES=12`` in the
-run's clone, pulled to 03b4130; the stages before it kept their keys).
+run's clone, pulled to 03b4130; the stages before it kept their keys). Its check read 88 markers between nets, on 166
+nets. The first round's route stopped with DRT-1231 at the same two pins in its third pass, after 2,072 and 572, and
+the retry read 2,638, 1,124, 1,088, 1,067, 1,062 and 1,062 by the router's count; the round took 55 minutes. The
+checker then read 598 markers: 11 between nets and 587 within one net.
+
+The second round stopped at once: the first had written its database without the guides of the nets that it held,
+so one of the 22 nets of the second had none. 862f557 gives every held net its guides back before a database is
+written, and 665f962 stops the stage when a round fails. The second round was then run by hand on the first round's
+database, with the held nets' guides copied from the routed database (whose wires they still matched), through
+flow/route_repair.tcl and flow/route_check.tcl of 862f557. It routed the 22 nets of the 11 markers between nets
+in 34 minutes, without DRT-1231: 722, 504, 502, 502, 502 and 502 by the router's count, the 502 being the same kinds
+on held nets as in the trial (so none on the routed nets from the second pass on). The checker then read 591
+markers: 9 between nets and 582 within one net. All nine stood at the place and of the rule of a marker before the
+round:
+
+======================== ============================================ ======= ===========================
+Rule                     Nets                                         Layer   Box (um)
+======================== ============================================ ======= ===========================
+end-of-line keep-out     ``_19587_``, ``brick_max[1]``                M3      46.782-46.800, 95.755
+end-of-line keep-out     ``net7058``, ``u_store.u_pair_lo.rdata[18]`` M3      77.814-77.832, 43.879
+end-of-line keep-out     ``_20324_``, ``net6158``                     M2      175.558, 62.226-62.244
+corner spacing           ``_16925_``, ``net6664``                     M2      28.679-28.687, 39.888-39.906
+corner spacing           ``_17179_``, ``_33581_``                     M3      23.922-23.940, 33.149-33.151
+corner spacing           ``_17106_``, ``_17109_``                     M2      48.083-48.091, 39.888-39.906
+corner spacing           ``_23405_``, ``_28921_``                     M3      79.794-79.812, 17.981-17.986
+corner spacing           ``_02152_``, ``net7453``                     M5      87.768-87.792, 22.537-22.549
+corner spacing           ``net6478``, ``_31912_``                     M3      99.738-99.756, 31.757-31.765
+======================== ============================================ ======= ===========================
+
+So the router's passes and its checker disagree on these two rules between nets too: a route that the passes see as
+clean is put back with the same markers. The marker stage therefore fails on this layout after its two rounds, as
+it should by its rule, and no later stage of run 22 ran. The cause in the router, and whether the deck judges these
+places as the checker does, are not yet found; none of the nine is a short.

@@ -51,7 +51,7 @@ Run   Date       Stage reached  WNS       TNS      Hold      Overflow   DRC    A
 21    2026-12-27 route repair   +23.9 ps  0        -6.9 ps   0          724
                  (stopped)      (global            (global              (full
                                 route)             route)               check)
-22    2026-12-27 RUN22STAGE     +16.9 ps  0        +9.5 ps   0          714
+22    2026-12-27 marker repair  +16.9 ps  0        +9.5 ps   0          591
                                 (global            (global              (full
                                 route)             route)               check)
 ===== ========== ============== ========= ======== ========= ========== ====== ============
@@ -103,4 +103,5 @@ Records:
   route.
 - Run 22 (run22.rst) was one ``make signoff`` from a fresh clone of 2b78a5b, with the parent split in the tree stage.
   It found that most of the route's checker markers lie within one net and that the repair's router count never
-  ends; RUN22END
+  ends. Two repair rounds took its markers between nets from 88 to 11 and 9, where the router's passes see none, and
+  the run reached no later stage.

@@ -20,7 +20,7 @@ Release 1.2 keeps the frozen RTL and adds what a metal-only change needs. These 
 - `make signoff` runs sign-off with its release bars (`--release`).
 - ECO 1 (release 1.3) is prepared in `eco/`: the RTL, bench, model and design patches, the ECO script on release 1.2's final database and its sign-off configuration. It has not run on a release 1.2 database.
 
-Open before a release run: the skew at global route (95.0 ps, R26) costs setup there (+16.9 ps against run 20's +26.2 ps); no run has yet ended the marker repair or the ECO with no marker between nets, or the ECO within 30 minutes; each repair round restarts its route when the router stops with DRT-1231 on a pin of a net that it was not given.
+Open before a release run: on run 22's route two repair rounds took the checker's markers between nets from 88 to 11 and then 9, which came back at the same places and rules (corner spacing and end-of-line keep-out) while the router's own passes saw none, so the marker stage fails on that layout and the ECO has not run; the cause in the router, and whether the deck judges those places as the checker does, are not yet found. The skew at global route (95.0 ps, R26) costs setup there (+16.9 ps against run 20's +26.2 ps). Each repair round restarts its route when the router stops with DRT-1231 on a pin of a net that it was not given.
 
 ## Release 1.1
 
