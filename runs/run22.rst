@@ -145,4 +145,6 @@ corner spacing           ``net6478``, ``_31912_``                     M3      99
 So the router's passes and its checker disagree on these two rules between nets too: a route that the passes see as
 clean is put back with the same markers. The marker stage therefore fails on this layout after its two rounds, as
 it should by its rule, and no later stage of run 22 ran. The cause in the router, and whether the deck judges these
-places as the checker does, are not yet found; none of the nine is a short.
+places as the checker does, are not yet found; none of the nine is a short. At ``_17106_`` and ``_17109_`` the marker
+lies between the outlines of two VIA23, one of each net, whose corners stand 8 nm apart in x and in y; whether their
+M2 shapes come that close was not read.
