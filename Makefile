@@ -78,15 +78,18 @@ $(call stamp,cts,$(CTS_KEY)): $(call stamp,place,$(PLACE_KEY))
 	touch $@
 
 # $(call route_clean,DATABASE,STEM) checks the whole of a routed database for router markers, and routes the nets
-# that the markers between nets name again, in up to two rounds. A database with such markers left stops the flow;
-# markers within one net are counted in the check's log (flow/reroute.tcl).
-route_clean = for round in 0 1 2; do \
-	  CHECK_ROUTE_DB=$(1) CHECK_ROUTE_REPORT=$(FLOW_BUILD)/reports/$(2)_check_$$round.rpt \
+# that the markers between nets name again, in up to three rounds, each of which holds out the places of every
+# earlier round's markers (flow/route_repair.tcl). A database with such markers left stops the flow; markers within
+# one net are counted in the check's log (flow/reroute.tcl).
+route_clean = earlier=; for round in 0 1 2 3; do \
+	  report=$(FLOW_BUILD)/reports/$(2)_check_$$round.rpt; \
+	  CHECK_ROUTE_DB=$(1) CHECK_ROUTE_REPORT=$$report \
 	    $(OPENROAD) flow/route_check.tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(2)_check_$$round.log; \
 	  grep -q '^Route check between nets: 0$$' $(FLOW_BUILD)/logs/$(2)_check_$$round.log && exit 0; \
-	  test $$round -lt 2 || { echo "$(2): router markers between nets left after two repairs"; exit 1; }; \
-	  REPAIR_DB=$(1) ROUTE_MARKERS=$(FLOW_BUILD)/reports/$(2)_check_$$round.rpt REPAIR_STEM=$(2)_repair_$$round \
+	  test $$round -lt 3 || { echo "$(2): router markers between nets left after three repairs"; exit 1; }; \
+	  REPAIR_DB=$(1) ROUTE_MARKERS=$$report REPAIR_EARLIER="$$earlier" REPAIR_STEM=$(2)_repair_$$round \
 	    $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(2)_repair_$$round.log || exit 1; \
+	  earlier="$$earlier $$report"; \
 	done
 
 $(call stamp,route,$(ROUTE_KEY)): $(call stamp,cts,$(CTS_KEY))

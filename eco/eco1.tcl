@@ -571,13 +571,12 @@ dict for {name item} $used {
 
 # INCREMENTAL ROUTE
 # Fillers stay where they are, since no cell moves. Only the changed nets are routed, with every other wire held
-# (flow/reroute.tcl), and a net that DRT-1231 names is routed with them. The router's count then also holds markers on
-# held nets that its checker does not find, so the route ends with its sixth pass, and the full check after the ECO
-# (make eco1) judges the whole block.
+# (flow/reroute.tcl), and a net that DRT-1231 names is routed with them. The route ends at the router's own count, or
+# with its twenty-first pass, and the full check after the ECO (make eco1) judges the whole block.
 global_route -end_incremental
 source [file join [file dirname [info script]] .. flow reroute.tcl]
 set_thread_count $::env(NUM_CORES)
-reroute changed $eco/logs/eco1_route $reports/eco1_drc.rpt 5
+reroute changed $eco/logs/eco1_route $reports/eco1_drc.rpt 20
 set markers [marker_count $reports/eco1_drc.rpt]
 set marker_line "Router count after ECO 1's route: $markers markers"
 puts $marker_line

@@ -123,15 +123,14 @@ puts "Nets to reroute: [dict size $changed]"
 global_route -end_incremental
 
 # INCREMENTAL ROUTE
-# Only the changed nets are routed, with every other wire held. As in the marker repair (flow/route_repair.tcl), the
-# router's count then also holds markers on held nets that its checker does not find, so the route ends with its
-# sixth pass, and the full check after the stage (flow/route_check.tcl) judges the whole block and stops the flow on
-# any marker between nets.
+# Only the changed nets are routed, with every other wire held (flow/reroute.tcl). The route ends at the router's own
+# count, or with its twenty-first pass, and the full check after the stage (flow/route_check.tcl) judges the whole block
+# and stops the flow on any marker between nets.
 source [file join [file dirname [info script]] reroute.tcl]
 set markers 0
 if {[dict size $changed]} {
   set_thread_count $::env(NUM_CORES)
-  reroute changed $build/logs/6_eco_route $reports/6_eco_drc.rpt 5
+  reroute changed $build/logs/6_eco_route $reports/6_eco_drc.rpt 20
   set markers [marker_count $reports/6_eco_drc.rpt]
 }
 set marker_line "Router count after the ECO's route: $markers markers"
