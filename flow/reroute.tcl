@@ -222,7 +222,13 @@ proc keep_guides {nets} {
   puts "Reroute: [dict size $nets] nets to route, $kept of them with guides;\
     [dict size $held_rules] held nets without their non-default rule for the route"
   if {$kept != [dict size $nets]} {
-    error "[expr {[dict size $nets] - $kept}] of the nets to route have no guides"
+    set bare {}
+    dict for {name net} $nets {
+      if {[llength [$net getGuides]] == 0} {
+        lappend bare "$name ([llength [$net getITerms]] cell pins, [llength [$net getBTerms]] ports)"
+      }
+    }
+    error "[llength $bare] of the nets to route have no guides: [join $bare {, }]"
   }
 }
 
@@ -273,6 +279,12 @@ proc reroute {nets_name log_stem report {passes 0} {mirrored {}}} {
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+    }
+    # A net left with one pin has nothing to route, and its old wire would float: in a trial of the ECO on run 22's
+    # route, clknet_leaf_55_clk_regs had driven only a lockup latch that moved to its launching flop's clock.
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      puts "Reroute: $name has one pin left, so it loses its wires and is not routed"
+      dict unset nets $name
     }
   }
   global_route -end_incremental
