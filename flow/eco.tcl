@@ -33,6 +33,40 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
 
+# MACRO CLOCK TAPS ON THE EXTRACTION
+# The tree steers each macro's buffer on its estimate. In run 24 `u_store.u_pair_lo.u_macro` stood 67.3 ps ahead of
+# the registers' mean at SS on that estimate and 33.7 ps ahead on the final extraction, outside 60 +/- 15 ps, on a tap
+# (`leaf_split_140`) that also feeds two macro buffers 62 um north of it; the final stage's threshold trim had no
+# faster buffer left. Here, on the extraction of the route, a macro buffer that stands less than 45 ps ahead takes its
+# input one level up the tree, from the input net of its tap's driver where that driver is a buffer whose own driver
+# stands within the tree's 110 um reach; the final stage's threshold trim then corrects what that overshoots. Both nets
+# are routed again.
+source [file join [file dirname [info script]] skew_trim.tcl]
+set retapped {}
+dict for {buffer offset} [macro_offsets_now] {
+  if {$offset + 60.0 <= 15.0} continue
+  set tap [[$buffer findITerm A] getNet]
+  set tap_driver [driver_of $tap]
+  if {$tap_driver eq "" || ![string match BUF* [[[$tap_driver getInst] getMaster] getName]]} {
+    puts [format "Macro tap: %s at %.1f ps, its tap %s has no buffer to go up through" [$buffer getName] $offset \
+      [$tap getName]]
+    continue
+  }
+  set parent [[[$tap_driver getInst] findITerm A] getNet]
+  set parent_driver [driver_of $parent]
+  lassign [[$buffer findITerm A] getAvgXY] ok x y
+  lassign [$parent_driver getAvgXY] ok driver_x driver_y
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
+  if {$distance > 110.0} {
+    puts [format "Macro tap: %s at %.1f ps, %s is %.1f um away" [$buffer getName] $offset [$parent getName] $distance]
+    continue
+  }
+  [$buffer findITerm A] connect $parent
+  lappend retapped $tap $parent
+  puts [format "Macro tap: %s at %.1f ps from the register mean moved from %s to %s, %.1f um from its driver" \
+    [$buffer getName] $offset [$tap getName] [$parent getName] $distance]
+}
+
 # LOCKUP LATCHES
 source [file join [file dirname [info script]] scan_report.tcl]
 source [file join [file dirname [info script]] lockup.tcl]
@@ -99,7 +133,7 @@ foreach inst $locked {
 
 # CHANGED NETS
 set changed {}
-foreach net $touched {
+foreach net [concat $touched $retapped] {
   dict set changed [$net getName] $net
 }
 foreach inst [$block getInsts] {
@@ -119,18 +153,83 @@ foreach name [dict keys $placed] {
     puts "Removed by the ECO: $name"
   }
 }
+
+# WIRES OVER NEW CELLS
+# A held wire on M1 or M2 that crosses a new or moved cell meets the cell's own shapes, and the router cannot move a
+# held wire: in run 24 the ECO's route ended at 65 markers, among them 6 shorts between held wires and new lockup latches
+# on M2 (scan_lockup_0_eco_0 and others). Every net with a wire or a via on M1 or M2 within 50 nm of such a cell is
+# routed again with the changed nets.
+# A threshold swap keeps the cell's shapes, so a cell whose place and size stay is left out.
+proc cell_size {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} size
+  return $size
+}
+set grid 1000
+set cell_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name]} {
+    lassign [dict get $placed $name] location master orient
+    if {$location eq [$inst getLocation] && $orient eq [$inst getOrient] &&
+        [cell_size $master] eq [cell_size [[$inst getMaster] getName]]} continue
+  }
+  if {[[$inst getMaster] isFiller]} continue
+  set box [$inst getBBox]
+  set cell [list [expr {[$box xMin] - 50}] [expr {[$box yMin] - 50}] [expr {[$box xMax] + 50}] [expr {[$box yMax] + 50}]]
+  for {set gx [expr {[lindex $cell 0] / $grid}]} {$gx <= [lindex $cell 2] / $grid} {incr gx} {
+    for {set gy [expr {[lindex $cell 1] / $grid}]} {$gy <= [lindex $cell 3] / $grid} {incr gy} {
+      dict lappend cell_boxes $gx,$gy $cell
+    }
+  }
+}
+set low_layers {M1 M2 VIA12 VIA23}
+set itr [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set over 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]] || [$net getWire] eq "NULL"} continue
+  $itr begin [$net getWire]
+  set hit 0
+  while {!$hit && [$itr getNextPath $path]} {
+    while {!$hit && [$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set layer [expr {[$shape isVia] ? [[$shape getTechVia] getName] : [[$shape getTechLayer] getName]}]
+      if {$layer ni $low_layers} continue
+      set box [$shape getBox]
+      for {set gx [expr {[$box xMin] / $grid}]} {!$hit && $gx <= [$box xMax] / $grid} {incr gx} {
+        for {set gy [expr {[$box yMin] / $grid}]} {!$hit && $gy <= [$box yMax] / $grid} {incr gy} {
+          if {![dict exists $cell_boxes $gx,$gy]} continue
+          foreach cell [dict get $cell_boxes $gx,$gy] {
+            lassign $cell x1 y1 x2 y2
+            if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+  if {$hit} {
+    dict set changed [$net getName] $net
+    incr over
+  }
+}
+puts "Held wires over new or moved cells: $over nets, routed again"
 puts "Nets to reroute: [dict size $changed]"
 global_route -end_incremental
 
 # INCREMENTAL ROUTE
 # Only the changed nets are routed, with every other wire held (flow/reroute.tcl). The route ends at the router's own
-# count, or with its twenty-first pass, and the full check after the stage (flow/route_check.tcl) judges the whole block
-# and stops the flow on any marker between nets.
+# count, or with its eleventh pass: in run 24 the count stood at 31 from pass 5 to pass 11 and then rose to 65 in the
+# passes that take the stubborn windows, each 1.5 minutes. The full check after the stage (flow/route_check.tcl) judges
+# the whole block and stops the flow on any marker between nets.
 source [file join [file dirname [info script]] reroute.tcl]
 set markers 0
 if {[dict size $changed]} {
   set_thread_count $::env(NUM_CORES)
-  reroute changed $build/logs/6_eco_route $reports/6_eco_drc.rpt 20
+  reroute changed $build/logs/6_eco_route $reports/6_eco_drc.rpt 10
   set markers [marker_count $reports/6_eco_drc.rpt]
 }
 set marker_line "Router count after the ECO's route: $markers markers"
