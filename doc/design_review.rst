@@ -177,7 +177,7 @@ A reading of flow run 13's records and of the release run found cases R18 to R21
      - The tree steers a macro buffer to a tap up to 150 um away on its M5 estimate. Lane 1's upper context macro taps a net 141 um away, whose wire the extraction reads at 58.2 ps against 32.0 ps, and it stands 21 ps ahead of the mean instead of 60.
      - medium
      - The final stage swaps each macro buffer's threshold towards the target on the ECO's extraction, which left lane 1's upper context macro at 36.0 ps ahead in flow run 18. The tree now reaches 110 um at most, the longest tap that extracted within its estimate in run 19, and ``make checks`` fails on a macro clock pin outside the window (``macro_clock``).
-     - ``make macro_offsets`` on flow run 18; the tree stage of flow run 21 (a 44 um tap, every macro 51.7 to 66.7 ps ahead on the estimate); ``macro_clock`` and its bad case on the next final database (not yet run)
+     - ``make macro_offsets`` on flow run 18; the tree stage of flow run 21 (a 44 um tap, every macro 51.7 to 66.7 ps ahead on the estimate); ``macro_clock`` on flow run 24's final database, where it fails: ``u_store.u_pair_lo.u_macro`` stands 33.7 ps ahead at SS, 67.3 ps on the tree's estimate, on a 64 um tap that also feeds two macro buffers 62 um north (runs/run24.rst). The ECO now moves a macro buffer that stands less than 45 ps ahead on the extraction one level up the tree (ea9c8b3), which has run up to the ECO's route only. Not closed.
    * - R20
      - The integration notes gave the peak power with the macros at the specification's 12 mW, but sign-off counts their Liberty power, 45.7 of 67.3 mW.
      - low
@@ -187,7 +187,7 @@ A reading of flow run 13's records and of the release run found cases R18 to R21
      - The ECO's detailed route stops with DRT-1231 at the scan enable pin of ``u_builder.group1[2]`` in its second pass, on a net that the ECO did not change, and its retry stalls at about 480 markers. The ECO then takes about 100 minutes, more than the route stage.
      - medium
      - The ECO's route took every net of the block, since the routed database keeps every net's guides (510,717 guides in run 20), and the route it started from held 696 markers that the router's own count had missed. Each route is now checked on the whole block by the router's checker, the nets that its markers name are routed again with every other wire held, and the ECO routes only its changed nets and fails on a marker left.
-     - the route and ECO stages of flow runs 20 and 21 (runs/run20.rst); run 22 (runs/run22.rst) found that 626 of the route's 714 markers lie within one net and come back in the same places when it is routed again, and that the repair's router count holds markers on nets it does not route that the checker does not find; the stage now fails on markers between nets, and on run 22 two rounds left 9 such markers, all where they stood before, which the router's passes do not see. No run has yet ended the marker stage or the ECO clean
+     - the route and ECO stages of flow runs 20 and 21 (runs/run20.rst); run 22 (runs/run22.rst) found that 626 of the route's 714 markers lie within one net and come back in the same places when it is routed again, and that the repair's router count holds markers on nets it does not route that the checker does not find. Trials on run 22's route (runs/run24.rst) found that 491 of those 502 markers name a net with the tree's non-default rule, at clock buffers' access vias beside a rail, so held nets now route without it; and that the markers between nets that come back are pairs of vias whose enclosures meet at a corner or an end of line, which blockages over their places and, at a cell's own pins, a mirrored cell clear. In flow run 24 the marker stage ended at no marker between nets in three rounds and 40 minutes, and the ECO's stage in three rounds and 63 minutes, over its 30-minute bound; the ECO's route met held wires over its new cells, which it now routes again (ea9c8b3, not yet run through a route). Not closed.
 
 Spare cells and ECO 1
 ---------------------
@@ -222,7 +222,7 @@ A reading of the plan's spare cells and ECO 1, of the interface, the merge and T
      - The hand-off shift SDC holds ``scan_en`` at 1 on the port, and OpenSTA with the kit's clock gate model then passes no rising edge through a gate, so 9,580 endpoints of the gated registers are untimed in the views while sign-off times them.
      - medium
      - The shift view holds ``scan_en`` on the scan flops' SE pins instead, and ``views_sdc`` fails on an unconstrained endpoint without a written reason. MBIST's 287, the scan path of the level-3 groups whose gates MBIST holds shut, have theirs.
-     - ``views_sdc`` and its three bad cases on the tree database of flow run 20; the final views not yet read
+     - ``views_sdc`` and its three bad cases on the tree database of flow run 20; ``views_sdc`` on flow run 24's final views: no endpoint unconstrained in func, shift and capture, and 281 in MBIST, all of the level-3 groups (runs/run24.rst)
    * - R26
      - With the spare groups in, the tree read 117.0 ps of skew at global route against 77.2 ps without them, because the latest sinks hang from leaf split buffers 68 um from their parent buffer, a wire the tree's estimate misses.
      - high

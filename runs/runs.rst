@@ -54,6 +54,11 @@ Run   Date       Stage reached  WNS       TNS      Hold      Overflow   DRC    A
 22    2026-12-27 marker repair  +16.9 ps  0        +9.5 ps   0          591
                                 (global            (global              (full
                                 route)             route)               check)
+23    2026-12-27 detailed route
+                 (stopped)
+24    2026-12-28 final and own  +21.9 ps  0        +5.9 ps   0          571    14,953 um2
+                 checks         (ECO)     (ECO)    (ECO)                (full
+                                                                        check)
 ===== ========== ============== ========= ======== ========= ========== ====== ============
 
 Records:
@@ -105,3 +110,8 @@ Records:
   It found that most of the route's checker markers lie within one net and that the repair's router count never
   ends. Two repair rounds took its markers between nets from 88 to 11 and 9, where the router's passes see none, and
   the run reached no later stage.
+- Run 23 was one ``make signoff`` from a fresh clone of 04e4fa0, stopped in its detailed route when a trial of the ECO
+  stage stopped on a net with one pin. Run 24 (run24.rst) was one ``make signoff`` from a fresh clone of 1467962, with
+  blockages and mirrored cells in the marker repair and held nets without the tree's rule. Its marker stage and ECO
+  ended with no marker between nets (571 within one net), sign-off refused ``--release`` with ``--record``, and
+  ``make checks`` failed on one macro clock pin (``u_store.u_pair_lo.u_macro``, 33.7 ps ahead at SS).

@@ -6,21 +6,21 @@ The block is one flat ASAP7 level, `rhea_ess`, at 850 MHz (1.176 ns) at SS, 0.63
 
 ![Final layout of flow run 19, release 1.1](runs/layout.png)
 
-**Status: release 1.1 is signed off. Release 1.2 is in preparation and has had no release run.** Release 1.1, commit a80a365, gave SIGNOFF PASS in one `make signoff` from a clean checkout (flow run 19), and the project's own checks passed after it: setup +26.9 ps and hold +6.2 ps in every mode, no slew miss, clock skew 65.8 ps and IR drop 1.91% at worst. The commits after it change the flow for release 1.2 (below), and the targets table stays that of run 19 until a release run of these changes.
+**Status: release 1.1 is signed off. Release 1.2 is in preparation; its first release run (flow run 24) did not pass.** Release 1.1, commit a80a365, gave SIGNOFF PASS in one `make signoff` from a clean checkout (flow run 19), and the project's own checks passed after it: setup +26.9 ps and hold +6.2 ps in every mode, no slew miss, clock skew 65.8 ps and IR drop 1.91% at worst. The commits after it change the flow for release 1.2 (below), and the targets table stays that of run 19 until a release run of these changes passes.
 
 ## Release 1.2, in preparation
 
-Release 1.2 keeps the frozen RTL and adds what a metal-only change needs. These are in the flow now, judged by flow runs 20 to 22 (runs/run20.rst, runs/run22.rst), none of which reached the final stage:
+Release 1.2 keeps the frozen RTL and adds what a metal-only change needs. These are in the flow now, judged by flow runs 20 to 24 (runs/run20.rst, runs/run22.rst, runs/run24.rst):
 
 - Spare cells: 29 groups of 13 cells (0.91% of cells, 0.81% of cell area) placed after global placement, their flops stitched into the chains (16 chains of 434 to 435 flops, no link over 38.0 um) and a spare map at placement and at the final stage (doc/integration.rst, Spare cells).
-- Macro clock taps within 110 um, and `make checks` fails when a macro clock pin stands outside 60 +/- 15 ps ahead of the registers' mean at SS (`macro_clock`). On run 22's tree every macro stands 50.1 to 69.4 ps ahead at SS on the tree's estimate after its repairs.
+- Macro clock taps within 110 um, and `make checks` fails when a macro clock pin stands outside 60 +/- 15 ps ahead of the registers' mean at SS (`macro_clock`). In run 24 it failed: `u_store.u_pair_lo.u_macro` stood 33.7 ps ahead on the final extraction (67.3 ps on the tree's estimate). The ECO now moves a macro buffer that stands less than 45 ps ahead on the extraction one level up the tree (ea9c8b3), which has not yet run through a route.
 - The tree stage splits the nets above the leaves that the leaf split's copies spread over more than 100 um (run 22: 4 nets, 17 buffers). With the spares, skew at global route read 95.0 ps against 117.0 without this split and 77.2 ps in run 20 without spares (R26).
-- Router markers (R21): the router's own checker reads markers on a route that the router ended at none (714 on run 22's route), and the ECO's route had taken every net of the block again. A stage of its own (`make clean_route`) checks the whole block, routes again the nets of the markers between nets with every other wire held, and stops the flow on any left after two rounds; markers within one net, which lie between two vias of one net that its own wire joins and which a new route puts back in the same places, are counted. The ECO routes only its changed nets, and the same check and repair follow it.
-- The hand-off SDCs time shift as sign-off does (0 unconstrained endpoints, 9,580 before), and `views_sdc` fails on an unconstrained endpoint without a written reason (287 in MBIST, with their reason).
-- `make signoff` runs sign-off with its release bars (`--release`).
+- Router markers (R21): the router's own checker reads markers on a route that the router ended at none (714 on run 22's route). A stage of its own (`make clean_route`) checks the whole block, routes again the nets of the markers between nets with every other wire held, with blockages over the places of this and earlier rounds' markers and a mirrored cell where a marker stays at one cell's pins, and stops the flow on any left after three rounds; markers within one net, which lie between two vias of one net that its own wire joins, are counted. Held nets route without the tree's non-default rule, whose spacing against rails the router counted on held wires and its checker does not: a round of 166 nets took 12 minutes in run 24, against 55 in run 22. In run 24 the stage took 88 markers between nets to 3, 1 and 0 in 40 minutes. The ECO routes only its changed nets, and the same check and repair follow it: in run 24 they took 63 minutes (67 markers, then 1, 1 and 0), over the 30-minute bound.
+- The hand-off SDCs time shift as sign-off does, and `views_sdc` fails on an unconstrained endpoint without a written reason: on run 24's final views none in func, shift and capture (9,580 in shift before), and 281 in MBIST, each with its reason.
+- `make signoff` runs sign-off with its release bars (`--release`), which compare the main figures with runs/signoff.csv; `make signoff_record` writes that record from a build.
 - ECO 1 (release 1.3) is prepared in `eco/`: the RTL, bench, model and design patches, the ECO script on release 1.2's final database and its sign-off configuration. It has not run on a release 1.2 database.
 
-Open before a release run: on run 22's route two repair rounds took the checker's markers between nets from 88 to 11 and then 9, which came back at the same places and rules (corner spacing and end-of-line keep-out) while the router's own passes saw none, so the marker stage fails on that layout and the ECO has not run; the cause in the router, and whether the deck judges those places as the checker does, are not yet found. The skew at global route (95.0 ps, R26) costs setup there (+16.9 ps against run 20's +26.2 ps). Each repair round restarts its route when the router stops with DRT-1231 on a pin of a net that it was not given.
+Run 24, one `make signoff NUM_CORES=12` from a clean clone of 1467962, did not pass: sign-off 1.6d refused `--release` with `--record` in one run (SIGNOFF ERROR), and `make checks` then passed every check but `macro_clock`. Open before the next release run: the ECO's fixes of ea9c8b3 (held wires over new cells routed again, late macro buffers moved up) have run only up to the ECO's route; the ECO stage's 30-minute bound; the skew at global route (95.0 ps, R26), which costs setup (+16.9 ps at global route against run 20's +26.2 ps; +21.9 ps after the ECO on its own extraction in run 24).
 
 ## Release 1.1
 
@@ -88,14 +88,14 @@ The frozen netlist measures 5,548.9 um2 of standard cells and 8,146.0 um2 of mac
 Tools the project needs: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout and the ASAP7 platform of the flow.
 
 - `make ci` is the test command, and `.ci/run` calls it. It runs `signoff run signoff/rhea_ess.toml --only lock,design,bench,mutants,coverage`, the mutant proofs, the flow through placement, `signoff run --early` on the placed database, the floorplan check with its bad cases, the scan chain check on the placed database, and the route check's reading of marker reports with its bad cases (`make route_check_cases`). On a clean checkout of 13005f3, with an empty HOME, `.ci/run` passed in 24 minutes (1,416 s) while a sign-off run shared the machine. `make ci NUM_CORES=3` passed on a clean clone of f6adbc3 in 34 minutes, beside a 12-thread route.
-- `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make clean_route`, `make eco` and `make final` build each stage under `build/flow/` (or `FLOW_BUILD=`). A stage is rebuilt when the content of its inputs changes, and each stage saves its database. `make clean_route` runs the router's own check of the whole block (flow/route_check.tcl) on a copy of the routed database, routes again the nets that its markers name, and stops on a marker left after two rounds; the ECO stage ends with the same check and repair.
+- `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make clean_route`, `make eco` and `make final` build each stage under `build/flow/` (or `FLOW_BUILD=`). A stage is rebuilt when the content of its inputs changes, and each stage saves its database. `make clean_route` runs the router's own check of the whole block (flow/route_check.tcl) on a copy of the routed database, routes again the nets that its markers between nets name, and stops on such a marker left after three rounds; the ECO stage ends with the same check and repair.
 - `make views` writes the hand-off views beside the final database: GDS, LEF (supply pins on M9 under the bump pads), Liberty at each corner (one session a corner), the netlist, the SPEF of each corner, an SDC for each mode, the STIL scan protocol and the SVF MBIST protocol.
 - `make checks` runs the project's own checks on the final build: the scan shift played from the STIL file, the MBIST played from the SVF file, unknown outputs after reset, SLVT share, hold buffers, scan chains, lockup latches by cause, clock slew, each macro clock pin's offset at SS, and the read-back of every view with the port budgets and a written reason for every unconstrained endpoint. `make checks_cases` shows each of them failing on a bad input.
 - `make mutant_proofs` proves the four mutant survivors of the general draw equivalent (17, 18, 26 and 32, see Open items) and fails on six bad inputs: three mutants that the bench catches and three broken copies of the lane, the S4 and S5 logic and the MBIST march.
 - `make test_power` measures power at TT in MBIST and in scan shift from the netlist benches' activity, and `make test_power_cases` shows it failing on a dump of the wrong scope and on a window past the march.
 - `make macro_offsets` gives each macro clock pin's offset from the registers' mean at SS and FF on the final extraction, read as sign-off reads skew.
 - `IR_DB=... IR_POWER=... IR_OUT=... openroad -exit scripts/ir_grid.tcl` is the flow's own static IR analysis, fed from the bump map (`IR_REGRID=1` rebuilds this flow's grid on a finished layout first, `IR_SHORTED` takes layers out of the resistance). `scripts/grid_tracks.tcl` gives the grid's share of the M5 to M7 tracks.
-- `make signoff` rebuilds every stage from a clean checkout to GDS, writes the views, runs `signoff run signoff/rhea_ess.toml --release --record -j 14` and then `make checks` whatever the verdict, and fails if either fails.
+- `make signoff` rebuilds every stage from a clean checkout to GDS, writes the views, runs `signoff run signoff/rhea_ess.toml --release -j 14` and then `make checks` whatever the verdict, and fails if either fails. The release bars include sign-off's `record` check, so runs/signoff.csv must hold the figures of a build of the same sources: `make signoff_record` runs `signoff run --record` on the build as it stands.
 - `make picture` draws runs/layout.png from the final database.
 - `make eco1_sources` and `make eco1_synth` apply the ECO 1 patches of `eco/` to a copy of the sources in `build/eco1/` and synthesise the reference netlist. `make eco1` runs ECO 1 on release 1.2's final database and streams its GDS, and `make eco1_views` and `make eco1_checks` write the ECO's hand-off views and play the project's checks on them. Its sign-off configuration is `signoff/rhea_ess_eco1.toml` (plan, "ECO 1 in metal").
 
@@ -115,7 +115,7 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 signoff/pending holds no row, and release 1.1 is signed off. These items are the plan's own targets or weaknesses that sign-off does not judge, and what was not run.
 
 - Macro clock offsets: on run 18's extraction, which run 19 repeats, nine of ten macros stand 52.8 to 73.3 ps ahead of the registers' mean at SS, read by `make macro_offsets` as sign-off reads skew, and lane 1's upper context macro 36.0 ps ahead, 9 ps short of the window, on a tap 141 um away. The tree stage now reaches 110 um at most (lane 1's upper context macro takes a tap 44 um away on run 21's tree), which no extraction has measured yet.
-- The ECO's detailed route stopped with DRT-1231 at the scan enable pin of `u_builder.group1[2]` in runs 13 to 19, and its retry stalled at 482 router markers in runs 18 and 19, which sign-off's routing check and DRC deck passed; the ECO took 108 minutes in run 19. Run 20 found the cause: the ECO routed the whole block again, and the route stage left 696 markers that the router's own count missed. Run 22 found that most such markers (626 of 714) lie within one net, between two vias that its own wire joins, and come back when the net is routed again, and that the router's count in a route of some nets holds markers on the held nets that its checker does not find, so that count never ends. The flow now judges each route by the checker's markers between nets, but no run has yet shown a clean ECO or an ECO within 30 minutes.
+- The ECO's detailed route stopped with DRT-1231 at the scan enable pin of `u_builder.group1[2]` in runs 13 to 19, and its retry stalled at 482 router markers in runs 18 and 19, which sign-off's routing check and DRC deck passed; the ECO took 108 minutes in run 19. Run 20 found the cause: the ECO routed the whole block again, and the route stage left 696 markers that the router's own count missed. Run 22 found that most such markers (626 of 714) lie within one net, between two vias that its own wire joins, and come back when the net is routed again, and that the router's count in a route of some nets holds markers on the held nets that its checker does not find, so that count never ends. Trials on run 22's route found that 491 of those 502 markers name a net with the tree's non-default rule, at clock buffers' access vias beside a rail, where the checker on the routed database finds none (a table of ten is in runs/run24.rst); held nets now route without the rule. In run 24 the ECO's stage ended with no marker between nets after three repair rounds, in 63 minutes; its route had met held wires over its new cells (shorts on M2 with new lockup latches), which ea9c8b3 routes again, not yet run through a route. No run has yet shown an ECO within 30 minutes.
 - Mutants: sign-off still counts four survivors of the general draw, since it does not read the project's proofs. `make mutant_proofs` proves 18, 26 and 32 equivalent, and 17 (lane 1's clock gate held open by an inverted test enable) in three parts: the lane against its copy up to a swap of slots 0 and 1 (k-induction, depth 3), the S4 and S5 logic alike from any state, and the MBIST engine's protocol at lane 1 (PDR). The proof of 17 assumes a reset before use (without one, lane 1's `disp_ready` can differ from power-up), models the clock gate as an enable, and rests on two facts read from the RTL but not proved: the node store answers lane 1 the same for the same valid requests, and the block reads the lane's request fields only with `nreq_valid` and its segment data only with `seg_push`.
 - Bench time: sign-off notes that the bench's runs took 48 s together in run 19 (55 s in run 18), over the 40 s above which it calls gatesim and mutants slow, on a machine that ran other checks beside them.
 - The DRC deck draws 59 of the die's 294 windows a run. On run 18's GDS the sign-off draw and two more (`signoff run --only drc --seed 2` and `--seed 3`, 26,216 and 28,111 markers in stock rules) passed, as `--seed 2` and `--seed 3` did on run 13's GDS. The draws may overlap, and no run has covered every window.
