@@ -177,7 +177,7 @@ A reading of flow run 13's records and of the release run found cases R18 to R21
      - The tree steers a macro buffer to a tap up to 150 um away on its M5 estimate. Lane 1's upper context macro taps a net 141 um away, whose wire the extraction reads at 58.2 ps against 32.0 ps, and it stands 21 ps ahead of the mean instead of 60.
      - medium
      - The final stage swaps each macro buffer's threshold towards the target on the ECO's extraction, which left lane 1's upper context macro at 36.0 ps ahead in flow run 18. The tree now reaches 110 um at most, the longest tap that extracted within its estimate in run 19, and ``make checks`` fails on a macro clock pin outside the window (``macro_clock``).
-     - ``make macro_offsets`` on flow run 18; the tree stage of flow run 21 (a 44 um tap, every macro 51.7 to 66.7 ps ahead on the estimate); ``macro_clock`` on flow run 24's final database, where it fails: ``u_store.u_pair_lo.u_macro`` stands 33.7 ps ahead at SS, 67.3 ps on the tree's estimate, on a 64 um tap that also feeds two macro buffers 62 um north (runs/run24.rst). The ECO now moves a macro buffer that stands less than 45 ps ahead on the extraction one level up the tree (ea9c8b3), which has run up to the ECO's route only. Not closed.
+     - ``make macro_offsets`` on flow run 18; the tree stage of flow run 21 (a 44 um tap, every macro 51.7 to 66.7 ps ahead on the estimate); ``macro_clock`` on flow run 24's final database, where it fails: ``u_store.u_pair_lo.u_macro`` stands 33.7 ps ahead at SS, 67.3 ps on the tree's estimate, on a 64 um tap that also feeds two macro buffers 62 um north (runs/run24.rst). At global route it stands 18.5 ps ahead, so global-route parasitics show the miss; moving its buffer one level up the tree there put it 107.5 ps ahead in a trial, and doing so in the ECO left hold at -17.5 ps on the ECO's extraction, so neither is in the flow. Not closed.
    * - R20
      - The integration notes gave the peak power with the macros at the specification's 12 mW, but sign-off counts their Liberty power, 45.7 of 67.3 mW.
      - low
@@ -187,7 +187,7 @@ A reading of flow run 13's records and of the release run found cases R18 to R21
      - The ECO's detailed route stops with DRT-1231 at the scan enable pin of ``u_builder.group1[2]`` in its second pass, on a net that the ECO did not change, and its retry stalls at about 480 markers. The ECO then takes about 100 minutes, more than the route stage.
      - medium
      - The ECO's route took every net of the block, since the routed database keeps every net's guides (510,717 guides in run 20), and the route it started from held 696 markers that the router's own count had missed. Each route is now checked on the whole block by the router's checker, the nets that its markers name are routed again with every other wire held, and the ECO routes only its changed nets and fails on a marker left.
-     - the route and ECO stages of flow runs 20 and 21 (runs/run20.rst); run 22 (runs/run22.rst) found that 626 of the route's 714 markers lie within one net and come back in the same places when it is routed again, and that the repair's router count holds markers on nets it does not route that the checker does not find. Trials on run 22's route (runs/run24.rst) found that 491 of those 502 markers name a net with the tree's non-default rule, at clock buffers' access vias beside a rail, so held nets now route without it; and that the markers between nets that come back are pairs of vias whose enclosures meet at a corner or an end of line, which blockages over their places and, at a cell's own pins, a mirrored cell clear. In flow run 24 the marker stage ended at no marker between nets in three rounds and 40 minutes, and the ECO's stage in three rounds and 63 minutes, over its 30-minute bound; the ECO's route met held wires over its new cells, which it now routes again (ea9c8b3, not yet run through a route). Not closed.
+     - the route and ECO stages of flow runs 20 and 21 (runs/run20.rst); run 22 (runs/run22.rst) found that 626 of the route's 714 markers lie within one net and come back in the same places when it is routed again, and that the repair's router count holds markers on nets it does not route that the checker does not find. Trials on run 22's route (runs/run24.rst) found that 491 of those 502 markers name a net with the tree's non-default rule, at clock buffers' access vias beside a rail, so held nets now route without it; and that the markers between nets that come back are pairs of vias whose enclosures meet at a corner or an end of line, which blockages over their places and, at a cell's own pins, a mirrored cell clear. In flow run 24 the marker stage ended at no marker between nets in three rounds and 40 minutes, and the ECO's stage in three rounds and 63 minutes, over its 30-minute bound; the ECO's route met held wires over its new cells, which it now routes again (ea9c8b3): in a trial on run 24's clean route its route ended at no marker by the router's count, and the full check found 2 between nets. Not closed.
 
 Spare cells and ECO 1
 ---------------------

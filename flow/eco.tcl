@@ -33,40 +33,6 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
 
-# MACRO CLOCK TAPS ON THE EXTRACTION
-# The tree steers each macro's buffer on its estimate. In run 24 `u_store.u_pair_lo.u_macro` stood 67.3 ps ahead of
-# the registers' mean at SS on that estimate and 33.7 ps ahead on the final extraction, outside 60 +/- 15 ps, on a tap
-# (`leaf_split_140`) that also feeds two macro buffers 62 um north of it; the final stage's threshold trim had no
-# faster buffer left. Here, on the extraction of the route, a macro buffer that stands less than 45 ps ahead takes its
-# input one level up the tree, from the input net of its tap's driver where that driver is a buffer whose own driver
-# stands within the tree's 110 um reach; the final stage's threshold trim then corrects what that overshoots. Both nets
-# are routed again.
-source [file join [file dirname [info script]] skew_trim.tcl]
-set retapped {}
-dict for {buffer offset} [macro_offsets_now] {
-  if {$offset + 60.0 <= 15.0} continue
-  set tap [[$buffer findITerm A] getNet]
-  set tap_driver [driver_of $tap]
-  if {$tap_driver eq "" || ![string match BUF* [[[$tap_driver getInst] getMaster] getName]]} {
-    puts [format "Macro tap: %s at %.1f ps, its tap %s has no buffer to go up through" [$buffer getName] $offset \
-      [$tap getName]]
-    continue
-  }
-  set parent [[[$tap_driver getInst] findITerm A] getNet]
-  set parent_driver [driver_of $parent]
-  lassign [[$buffer findITerm A] getAvgXY] ok x y
-  lassign [$parent_driver getAvgXY] ok driver_x driver_y
-  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
-  if {$distance > 110.0} {
-    puts [format "Macro tap: %s at %.1f ps, %s is %.1f um away" [$buffer getName] $offset [$parent getName] $distance]
-    continue
-  }
-  [$buffer findITerm A] connect $parent
-  lappend retapped $tap $parent
-  puts [format "Macro tap: %s at %.1f ps from the register mean moved from %s to %s, %.1f um from its driver" \
-    [$buffer getName] $offset [$tap getName] [$parent getName] $distance]
-}
-
 # LOCKUP LATCHES
 source [file join [file dirname [info script]] scan_report.tcl]
 source [file join [file dirname [info script]] lockup.tcl]
@@ -133,7 +99,7 @@ foreach inst $locked {
 
 # CHANGED NETS
 set changed {}
-foreach net [concat $touched $retapped] {
+foreach net $touched {
   dict set changed [$net getName] $net
 }
 foreach inst [$block getInsts] {

@@ -123,8 +123,7 @@ cell's shapes, and the router cannot move a held wire. The first repair round cl
 (the input of the repair buffer ``wire12397``) with a neighbour; the second moved that short to another neighbour, and
 the third cleared it. The stage took 63 minutes against the 30 of its bound. ea9c8b3 routes every net with a wire or
 via on M1 or M2 within 50 nm of a new or moved cell (other than by a threshold swap) with the changed nets, and ends
-the ECO's route with pass 10. Run up to the route on trial D's database, it added 327 such nets to the ECO's 232; no
-route has run with it yet.
+the ECO's route with pass 10 (a trial below).
 
 The macro clock window. After the final stage's macro trim, ``u_store.u_pair_lo.u_macro`` stands 33.7 ps ahead of
 the registers' mean at SS on the final extraction, against 60 +/- 15 ps; on the tree's estimate it stood 67.3 ps
@@ -133,11 +132,27 @@ stands at (120.1, 69.8) um, 64 um from it, and which also feeds the buffers of b
 other nine macros stand 47.9 to 67.5 ps ahead. So ``macro_clock`` in ``make checks`` fails on this layout.
 
 On run 24's extraction of its clean route, before the ECO, the three buffers on ``leaf_split_140`` stood 22.7
-(``u_pair_lo``), 38.2 (bank 1) and 37.8 ps (bank 2) ahead, the same as on trial D's database:
-the tree's estimate missed the routed wire of that net by about 30 ps. ea9c8b3 moves a macro buffer that stands less
-than 45 ps ahead on that extraction to the input net of its tap's driver, one level up (``delaynet_4_clk``, whose
-driver stands 78 to 104 um from the three buffers), in the ECO, which routes both nets again; the final stage's
-threshold trim then corrects an overshoot. It has run up to the ECO's route only.
+(``u_pair_lo``), 38.2 (bank 1) and 37.8 ps (bank 2) ahead, the same as on trial D's database; at global route, on
+its parasitics, 18.5, 44.5 and 43.7 ps. The tree's estimate missed the routed wire of that net by about 30 ps, so
+global route is the first place that shows the miss. Two trials on run 24's databases moved such a buffer one level
+up the tree, to the input net of its tap's driver (``delaynet_4_clk``, whose driver stands 78 to 104 um from the
+three buffers):
+
+- In the ECO (ea9c8b3), all three buffers on the clean route's extraction: the ECO then ended at setup +17.7 ps and
+  hold -17.5 ps on its own extraction (run 24: +21.9 and +5.9 ps), since its hold repair prices the moved taps
+  without their wires. The route's marker fixes ran in the same trial, so the two effects were not told apart.
+- At global route, the latest buffer alone, with an incremental global route after the move: ``u_pair_lo`` went to
+  107.5 ps ahead, and banks 1 and 2, whose net lost the long branch, to 80.4 and 79.7 ps.
+
+One level is about 90 ps here, so neither is in the flow; the ECO's part was taken out again. A fix needs the tree
+stage's steering (a choice among nearby tree nets by their arrivals, kept only where the worst miss improves) run on
+global-route parasitics, which has not been written.
+
+The ECO with held wires over new cells. In the first trial above, on run 24's clean route at 4 threads beside the
+sign-off run, 262 held nets over new or moved cells joined the 160 that the ECO changed, and the ECO's route ended at
+no marker by the router's count in its sixth pass (3226, 124, 52, 7, 7, 0). The full check then found 2 markers
+between nets (an end-of-line keep-out and a corner spacing on M3) and 570 within one net. The trial was stopped in
+its first repair round to leave the machine to sign-off, so its stage time at 12 threads is not known.
 
 Sign-off. ``make signoff`` ran ``signoff run --release --record``, which sign-off 1.6d refuses (SIGNOFF ERROR: "CI
 and releases compare figures with the record; write it in a run of your own"), and then ``make checks``, which passed

@@ -13,14 +13,14 @@ The block is one flat ASAP7 level, `rhea_ess`, at 850 MHz (1.176 ns) at SS, 0.63
 Release 1.2 keeps the frozen RTL and adds what a metal-only change needs. These are in the flow now, judged by flow runs 20 to 24 (runs/run20.rst, runs/run22.rst, runs/run24.rst):
 
 - Spare cells: 29 groups of 13 cells (0.91% of cells, 0.81% of cell area) placed after global placement, their flops stitched into the chains (16 chains of 434 to 435 flops, no link over 38.0 um) and a spare map at placement and at the final stage (doc/integration.rst, Spare cells).
-- Macro clock taps within 110 um, and `make checks` fails when a macro clock pin stands outside 60 +/- 15 ps ahead of the registers' mean at SS (`macro_clock`). In run 24 it failed: `u_store.u_pair_lo.u_macro` stood 33.7 ps ahead on the final extraction (67.3 ps on the tree's estimate). The ECO now moves a macro buffer that stands less than 45 ps ahead on the extraction one level up the tree (ea9c8b3), which has not yet run through a route.
+- Macro clock taps within 110 um, and `make checks` fails when a macro clock pin stands outside 60 +/- 15 ps ahead of the registers' mean at SS (`macro_clock`). In run 24 it failed: `u_store.u_pair_lo.u_macro` stood 33.7 ps ahead on the final extraction (67.3 ps on the tree's estimate, 18.5 ps at global route). Moving its buffer one level up the tree overshoots (107.5 ps ahead at global route in a trial), so the fix is open (runs/run24.rst).
 - The tree stage splits the nets above the leaves that the leaf split's copies spread over more than 100 um (run 22: 4 nets, 17 buffers). With the spares, skew at global route read 95.0 ps against 117.0 without this split and 77.2 ps in run 20 without spares (R26).
 - Router markers (R21): the router's own checker reads markers on a route that the router ended at none (714 on run 22's route). A stage of its own (`make clean_route`) checks the whole block, routes again the nets of the markers between nets with every other wire held, with blockages over the places of this and earlier rounds' markers and a mirrored cell where a marker stays at one cell's pins, and stops the flow on any left after three rounds; markers within one net, which lie between two vias of one net that its own wire joins, are counted. Held nets route without the tree's non-default rule, whose spacing against rails the router counted on held wires and its checker does not: a round of 166 nets took 12 minutes in run 24, against 55 in run 22. In run 24 the stage took 88 markers between nets to 3, 1 and 0 in 40 minutes. The ECO routes only its changed nets, and the same check and repair follow it: in run 24 they took 63 minutes (67 markers, then 1, 1 and 0), over the 30-minute bound.
 - The hand-off SDCs time shift as sign-off does, and `views_sdc` fails on an unconstrained endpoint without a written reason: on run 24's final views none in func, shift and capture (9,580 in shift before), and 281 in MBIST, each with its reason.
 - `make signoff` runs sign-off with its release bars (`--release`), which compare the main figures with runs/signoff.csv; `make signoff_record` writes that record from a build.
 - ECO 1 (release 1.3) is prepared in `eco/`: the RTL, bench, model and design patches, the ECO script on release 1.2's final database and its sign-off configuration. It has not run on a release 1.2 database.
 
-Run 24, one `make signoff NUM_CORES=12` from a clean clone of 1467962, did not pass: sign-off 1.6d refused `--release` with `--record` in one run (SIGNOFF ERROR), and `make checks` then passed every check but `macro_clock`. Open before the next release run: the ECO's fixes of ea9c8b3 (held wires over new cells routed again, late macro buffers moved up) have run only up to the ECO's route; the ECO stage's 30-minute bound; the skew at global route (95.0 ps, R26), which costs setup (+16.9 ps at global route against run 20's +26.2 ps; +21.9 ps after the ECO on its own extraction in run 24).
+Run 24, one `make signoff NUM_CORES=12` from a clean clone of 1467962, did not pass: sign-off 1.6d refused `--release` with `--record` in one run (SIGNOFF ERROR), and `make checks` then passed every check but `macro_clock`. Open before the next release run: the macro clock window at `u_pair_lo`; the ECO stage's 30-minute bound (with held wires over new cells routed again, ea9c8b3, a trial's ECO route ended at no marker by the router's count, and its full check found 2 between nets); the skew at global route (95.0 ps, R26), which costs setup (+16.9 ps at global route against run 20's +26.2 ps; +21.9 ps after the ECO on its own extraction in run 24).
 
 ## Release 1.1
 
