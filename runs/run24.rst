@@ -159,3 +159,40 @@ and releases compare figures with the record; write it in a run of your own"), a
 every check but ``macro_clock``. ``make signoff`` stopped with status 2. ea9c8b3 runs ``--release`` alone in ``make
 signoff``, and ``make signoff_record`` writes the record from a build. A full sign-off run with ``--record`` was then
 started by hand on run 24's build (below).
+
+Sign-off of run 24's build
+--------------------------
+
+``signoff run signoff/rhea_ess.toml -D build=build/flow --out build/flow/signoff_record --record -j 14`` on run 24's
+build, started by hand at 01:10 and finished at 02:44 (run 24's ``make checks`` and two ECO trials shared the
+machine). Its verdict:
+
+    SIGNOFF FAIL rhea_ess (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+================================ ============== ================ ====================================================
+Figure                           Run 24         Release 1.1      Note
+                                                (run 19)
+================================ ============== ================ ====================================================
+Clock skew over flops, SS        88.2 ps        65.8 ps          over the 80 ps goal: the one failed item (R26)
+Setup, func, capture, mbist, SS  +21.9 ps       +26.9 ps         ``u_builder.slot_state[1][0]`` to lane 0's
+                                                                 ``s5_occupied[0]``, the path that loses 87 ps to
+                                                                 skew at global route
+Setup, shift, SS                 +277.0 ps      +265.6 ps
+Hold, every mode, FF             +0.9 ps        +6.2 ps          ``gen_lane[0].u_lane.u_ctx_hi.wdata_reg[28]`` to its
+                                                                 macro's data pin
+Power, TT                        66.86 mW       67.3 mW
+Wire length                      430,710 um     428,107 um
+Cell area                        6,680.9 um2    6,649.0 um2
+================================ ============== ================ ====================================================
+
+Every other check passed: routing (6 of 6; sign-off holds nets with a non-default rule to the LEF's spacing, not to
+the rule's), DRC in its 59 windows, LVS, electrical, IR, equivalence, crossings, the bench, gate-level simulation and
+mutants as in release 1.1. The run wrote its figures to the clone's runs/signoff.csv, which is not committed: the
+record stays release 1.1's. ``make checks`` on the same build passed every own check but ``macro_clock`` (one of 14
+pins outside), with ``views_sdc`` at 0 unconstrained endpoints in func, shift and capture and 281, all with their
+reason, in MBIST; scan chains 16 of 434 to 435 flops, longest link 38.0 um, 581 lockup latches; hold buffers 3.68%
+of cell area; SLVT 17.33% of cells.
+
+So run 24 closes the marker stage and the ECO's markers, and leaves open: the skew (R26), which now fails sign-off's
+goal and costs setup; hold at +0.9 ps, 5.3 ps under release 1.1, at a macro data pin; the macro clock window at
+``u_pair_lo``; and the ECO stage's time.

@@ -20,7 +20,7 @@ Release 1.2 keeps the frozen RTL and adds what a metal-only change needs. These 
 - `make signoff` runs sign-off with its release bars (`--release`), which compare the main figures with runs/signoff.csv; `make signoff_record` writes that record from a build.
 - ECO 1 (release 1.3) is prepared in `eco/`: the RTL, bench, model and design patches, the ECO script on release 1.2's final database and its sign-off configuration. It has not run on a release 1.2 database.
 
-Run 24, one `make signoff NUM_CORES=12` from a clean clone of 1467962, did not pass: sign-off 1.6d refused `--release` with `--record` in one run (SIGNOFF ERROR), and `make checks` then passed every check but `macro_clock`. Open before the next release run: the macro clock window at `u_pair_lo`; the ECO stage's 30-minute bound (with held wires over new cells routed again, ea9c8b3, a trial's ECO route ended at no marker by the router's count, and its full check found 2 between nets); the skew at global route (95.0 ps, R26), which costs setup (+16.9 ps at global route against run 20's +26.2 ps; +21.9 ps after the ECO on its own extraction in run 24).
+Run 24, one `make signoff NUM_CORES=12` from a clean clone of 1467962, did not pass: sign-off 1.6d refused `--release` with `--record` in one run (SIGNOFF ERROR), and `make checks` then passed every check but `macro_clock`. A full sign-off run on its build, started by hand, gave SIGNOFF FAIL on one item, clock skew 88.2 ps against the 80 ps goal (R26), with setup +21.9 ps and hold +0.9 ps (release 1.1: +26.9 and +6.2 ps) and every other check passing (runs/run24.rst). Open before the next release run: the skew, which now fails sign-off's goal; hold at +0.9 ps at lane 0's upper context macro's data pin; the macro clock window at `u_pair_lo`; the ECO stage's 30-minute bound (with held wires over new cells routed again, ea9c8b3, a trial's ECO route ended at no marker by the router's count, and its full check found 2 between nets); the skew at global route (95.0 ps, R26), which costs setup (+16.9 ps at global route against run 20's +26.2 ps; +21.9 ps after the ECO on its own extraction in run 24).
 
 ## Release 1.1
 
