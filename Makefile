@@ -24,7 +24,7 @@ PLACE_KEY := $(firstword $(shell echo '$(PDN_KEY) $(call hash,flow/place.tcl flo
 CTS_KEY := $(firstword $(shell echo $(PLACE_KEY) $(call hash,flow/corners.tcl flow/clock_trim.tcl flow/cts.tcl) | sha256sum))
 ROUTE_KEY := $(firstword $(shell echo $(CTS_KEY) $(call hash,flow/route.tcl) | sha256sum))
 CLEAN_KEY := $(firstword $(shell echo $(ROUTE_KEY) $(call hash,flow/reroute.tcl flow/route_check.tcl flow/route_repair.tcl) | sha256sum))
-ECO_KEY := $(firstword $(shell echo $(CLEAN_KEY) $(call hash,flow/extract.tcl flow/eco.tcl flow/lockup.tcl flow/scan_report.tcl) | sha256sum))
+ECO_KEY := $(firstword $(shell echo $(CLEAN_KEY) $(call hash,flow/extract.tcl flow/eco.tcl flow/skew_trim.tcl flow/clock_trim.tcl flow/lockup.tcl flow/scan_report.tcl) | sha256sum))
 FINAL_KEY := $(firstword $(shell echo $(ECO_KEY) $(call hash,flow/final.tcl flow/skew_trim.tcl flow/scan_report.tcl flow/spare_map.tcl) | sha256sum))
 
 stamp = $(FLOW_BUILD)/keys/$(1)-$(2)

@@ -9,8 +9,15 @@ source $platform/liberty_suppressions.tcl
 # The spare gates are dont_touch and get their supplies when they are placed, so global_connect's note on each is
 # left out.
 suppress_message ODB 383
-define_corners slow fast
-foreach corner {slow fast} tag {SS FF} {
+# A stage that sets ::with_typical before sourcing this file loads TT as a third corner, as sign-off reads it.
+set corner_names {slow fast}
+set corner_tags {SS FF}
+if {[info exists ::with_typical] && $::with_typical} {
+  lappend corner_names typical
+  lappend corner_tags TT
+}
+define_corners {*}$corner_names
+foreach corner $corner_names tag $corner_tags {
   foreach vt $::env(ASAP7_USE_VT) {
     foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*] {
       if {[string match *_250407.* $lib]} continue

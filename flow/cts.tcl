@@ -230,6 +230,64 @@ dict for {net flag} $parents {
   incr parent_nets
 }
 puts "Parent split: $parent_nets nets, [expr {$split_buffers - $parent_buffers}] buffers"
+
+# DRIVERS AT THEIR LOADS
+# The copies leave a parent net's driver where the builder put it, beside the leaves that it had before the split. In
+# run 24 clkbuf_2_1_0__39076_ stood at x = 118 um with 9 of its 11 loads at x = 61 to 79 um; the routed wire to them
+# read 52.7 ps and a slew of 159 ps at the far load at FF, and that branch held the latest sinks at FF (skew 88.2 ps,
+# against 79.2 at SS, since a wire's delay does not shrink at FF). A buffer that drives only leaf buffers, and is
+# itself driven by a buffer, moves to the centre of its loads' bounding box where it stands more than 10 um from it:
+# the long wire then lies on its input net, with one load of its own. Buffers higher up stay, since the macro buffers
+# tap their nets (moving them too put two banks 35 and 39 ps ahead on the estimate in a first trial), and so do a
+# clock gate's or the port's first buffer, since a clock gate drives a long wire slowly, and the root chain.
+proc leaf_driver_loads {net driver} {
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return {}
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || ![is_leaf $output]} {
+      return {}
+    }
+  }
+  return $loads
+}
+
+proc centre_drivers {} {
+  set moved 0
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match delaybuf_* [$inst getName]] ||
+        [string match macro_clock_buffer_* [$inst getName]]} continue
+    set above [driver_of [[$inst findITerm A] getNet]]
+    if {$above eq "" || ![string match BUF* [[[$above getInst] getMaster] getName]]} continue
+    set loads [leaf_driver_loads $net $driver]
+    if {[llength $loads] < 2} continue
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [$driver getAvgXY] ok dx dy
+    if {(abs($cx - $dx) + abs($cy - $dy)) / double($::dbu) <= 10.0} continue
+    lassign [$inst getLocation] lx ly
+    $inst setLocation [expr {$lx + $cx - $dx}] [expr {$ly + $cy - $dy}]
+    incr moved
+  }
+  return $moved
+}
+
+puts "Drivers at their loads: [centre_drivers] buffers moved"
 detailed_placement
 estimate_parasitics -placement
 
@@ -439,13 +497,50 @@ proc tree_drivers {} {
   return $drivers
 }
 
+# A tap whose wire would have to cross a macro both ways round (horizontal then vertical, or vertical then horizontal)
+# is no candidate. In run 24 u_pair_lo's buffer, west of banks 0 and 1, tapped a net whose driver stands in the channel
+# east of them, 64 um away: global route laid that net over 201 um of guides for a 133 um tree, and the pin stood
+# 18.5 ps ahead at global route against 68.2 on the estimate; banks 1 and 2 on the same net, which it does not cross,
+# lost 22 ps with it. The macros are shrunk by 3 um, since a buffer at a macro's corner stands within its edge.
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set shrink [expr {3 * $::dbu}]
+    lappend boxes [list [expr {[$box xMin] + $shrink}] [expr {[$box yMin] + $shrink}] [expr {[$box xMax] - $shrink}] \
+      [expr {[$box yMax] - $shrink}]]
+  }
+  return $boxes
+}
+
+proc segment_crosses {x1 y1 x2 y2 box} {
+  lassign $box bx1 by1 bx2 by2
+  return [expr {max($x1, $x2) > $bx1 && min($x1, $x2) < $bx2 && max($y1, $y2) > $by1 && min($y1, $y2) < $by2}]
+}
+
+proc tap_crosses_macro {x y pin_x pin_y} {
+  set blocked_first 0
+  set blocked_second 0
+  foreach box $::macro_box_list {
+    if {[segment_crosses $x $y $pin_x $y $box] || [segment_crosses $pin_x $y $pin_x $pin_y $box]} {
+      set blocked_first 1
+    }
+    if {[segment_crosses $x $y $x $pin_y $box] || [segment_crosses $x $pin_y $pin_x $pin_y $box]} {
+      set blocked_second 1
+    }
+  }
+  return [expr {$blocked_first && $blocked_second}]
+}
+set macro_box_list [macro_boxes]
+
 proc ranked_nets {buffer drivers goal bias} {
   lassign [[$buffer findITerm Y] getAvgXY] ok pin_x pin_y
   set ranked {}
   dict for {net place} $drivers {
     lassign $place x y arrival
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]
-    if {$distance > $::macro_reach} continue
+    if {$distance > $::macro_reach || [tap_crosses_macro $x $y $pin_x $pin_y]} continue
     lappend ranked [list [expr {abs($arrival + 40.0 + 0.39 * $distance + $bias - $goal)}] $net $distance $arrival]
   }
   return [lsort -real -index 0 $ranked]
@@ -456,7 +551,7 @@ set goal [expr {[mean_clock_arrival clk slow] - $macro_target}]
 dict for {inst buffer} $macro_buffers {
   set best [lindex [ranked_nets $buffer $drivers $goal 0.0] 0]
   if {$best eq ""} {
-    error "no ungated tree net within $macro_reach um of [$inst getName]"
+    error "no ungated tree net within $macro_reach um of [$inst getName] that reaches it without crossing a macro"
   }
   [$buffer findITerm A] connect [lindex $best 1]
 }

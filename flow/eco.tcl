@@ -23,6 +23,20 @@ proc slack_line {label} {
 set before [slack_line "Before ECO"]
 puts $before
 
+# SKEW TRIM AHEAD OF THE REPAIRS
+# Threshold swaps on the leaves and the macro buffers (flow/skew_trim.tcl) move the clock at every register behind
+# them, so they are made here, on the clean route's extraction and ahead of the repairs that price them: in run 24 the
+# final stage's trim after the ECO took hold from +5.9 to +0.9 ps at a macro data pin. Hold is left to the repair
+# below. Setup is kept at or above the lower of its start and 25 ps, since the setup repair here only sizes. The swaps
+# keep every footprint and wire, and they are made before the cells' places and masters are taken below, so the
+# trimmed cells count as unchanged and their nets keep their wires.
+source [file join [file dirname [info script]] skew_trim.tcl]
+set_floors -1e9 25.0
+trim_thresholds 72.0 10
+trim_macros 8.0 2
+set trimmed [slack_line "After the skew trim"]
+puts $trimmed
+
 # REPAIR
 # Hold is repaired with the delay cells freed, as after the tree.
 # Only new and resized cells may move, so every other cell is locked while the new ones are legalized.
@@ -36,6 +50,7 @@ foreach inst [$block getInsts] {
 # LOCKUP LATCHES
 source [file join [file dirname [info script]] scan_report.tcl]
 source [file join [file dirname [info script]] lockup.tcl]
+lappend touched {*}[early_lockups]
 
 # Nets that the repair adds or changes have no parasitics here (EST-0027), and a placement estimate beside the SPEF
 # stops repair_design (EST-0104, run 12). In run 11 the setup repair put two buffers on the worst path that the
@@ -219,6 +234,7 @@ set after [slack_line "After ECO"]
 puts $after
 set out [open $reports/6_eco.rpt w]
 puts $out $before
+puts $out $trimmed
 puts $out $after
 puts $out "Nets rerouted: [dict size $changed]"
 puts $out $marker_line

@@ -1,3 +1,5 @@
+# TT is loaded beside SS and FF, since sign-off judges skew at each (run 24: 79.2, 84.3 and 88.2 ps).
+set ::with_typical 1
 source [file join [file dirname [info script]] corners.tcl]
 
 read_db $build/6_eco.odb
@@ -12,12 +14,16 @@ file mkdir $final
 # SKEW TRIM ON EXTRACTED PARASITICS
 # The tree's estimate and the global route's are off by up to 37 ps a flop against extraction (run 12), and run 13's
 # routed tree read 81.4 ps at SS against 80 ps. The leaves are trimmed here by threshold swaps on the ECO's own
-# extraction, which change no footprint and no wire, towards 72 ps.
-foreach corner {slow fast} {
+# extraction, which change no footprint and no wire, towards 72 ps at every corner, with hold kept at or above the
+# lower of the ECO's and 6 ps, and setup at or above the lower of the ECO's and 25 ps.
+foreach corner $corner_names {
   read_spef -corner $corner $build/eco/6_eco.spef
 }
+# Hold is read with the FF sign-off's early macro derate on every corner.
+set_timing_derate -early 0.72 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
 source [file join [file dirname [info script]] skew_trim.tcl]
-trim_thresholds 72.0 4
+set_floors 6.0 25.0
+trim_thresholds 72.0 10
 trim_macros 8.0 2
 
 # DATABASE AND NETLIST
@@ -31,13 +37,11 @@ write_verilog $final/6_final.v -remove_cells [concat [get_lib_cells */FILLER*] [
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/6_final.spef
-foreach corner {slow fast} {
+foreach corner $corner_names {
   read_spef -corner $corner $final/6_final.spef
 }
 
 # REPORTS
-# Hold is read with the FF sign-off's early macro derate on both corners.
-set_timing_derate -early 0.72 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
 report_worst_slack -max > $reports/6_final_slack.rpt
 report_tns >> $reports/6_final_slack.rpt
 report_worst_slack -min >> $reports/6_final_slack.rpt
