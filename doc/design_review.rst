@@ -192,7 +192,7 @@ A reading of flow run 13's records and of the release run found cases R18 to R21
 Spare cells and ECO 1
 ---------------------
 
-A reading of the plan's spare cells and ECO 1, of the interface, the merge and TAP RTL and the own scripts found R22 to R24, and the work on release 1.2 found R25 and R26.
+A reading of the plan's spare cells and ECO 1, of the interface, the merge and TAP RTL and the own scripts found R22 to R24, and the work on release 1.2 found R25 to R27.
 
 .. list-table::
    :header-rows: 1
@@ -227,4 +227,9 @@ A reading of the plan's spare cells and ECO 1, of the interface, the merge and T
      - With the spare groups in, the tree read 117.0 ps of skew at global route against 77.2 ps without them, because the latest sinks hang from leaf split buffers 68 um from their parent buffer, a wire the tree's estimate misses.
      - high
      - The leaf split's copies had spread the nets above the leaves (up to 32 loads over 163 um, against 18 over 107 um in run 20), and the global route's wires added up to 55 ps to the estimate there. Such a net that spans more than 100 um with its driver is now split into groups of at most 60 um with copies of its buffer, where a buffer feeds it. On run 21's placement that read 95.0 ps at global route, hold +9.5 ps and setup +16.9 ps. The worst setup path at global route launches at 430.5 ps and captures at 343.6 ps, so the remaining skew costs setup there.
-     - global route of flow runs 21 and 22 (runs/run22.rst); not yet closed: 95.0 ps is over run 20's 77.2 ps
+     - global route of flow runs 21 and 22 (runs/run22.rst). Sign-off reads the skew at every corner, and run 24's 88.2 ps was FF's, from lockup latches' falling edges on a branch whose parent buffer stood 57 um from most of its loads (52.7 ps of wire at FF). Flow run 25 (runs/run25.rst) puts leaf parents at their loads, trims at SS, TT and FF and moves late lockup latches to earlier leaves of their group: 68.3, 69.1 and 70.7 ps at SS, TT and FF at sign-off. Closed.
+   * - R27
+     - The final stage's threshold trim after the ECO moves clocks that the ECO's hold repair had priced, and the port budgets count from the register nearest the mean arrival, which the trim moves too. In run 24 hold fell from +5.9 ps after the ECO to +0.9 ps at sign-off, at a macro data pin.
+     - medium
+     - The ECO trims ahead of its repairs, and the final trim keeps a swap only above the ECO's hold and setup. The ECO still reads the SDC before its trim: in run 25 it ended at hold +4.9 ps on that reading, a fresh session read -4.7 ps from ``scan_in[6]``, and sign-off +1.6 ps from another reference register. Reading the SDC again after the trim is tried (final stage +3.8 ps) and not in the flow.
+     - flow runs 24 and 25 and the trial on run 25's clean route (runs/run25.rst); not closed: hold +1.6 ps is under release 1.1's +6.2 ps

@@ -173,7 +173,7 @@ machine). Its verdict:
 Figure                           Run 24         Release 1.1      Note
                                                 (run 19)
 ================================ ============== ================ ====================================================
-Clock skew over flops, SS        88.2 ps        65.8 ps          over the 80 ps goal: the one failed item (R26)
+Clock skew, worst corner (FF)    88.2 ps        65.8 ps          over the 80 ps goal: the one failed item (R26)
 Setup, func, capture, mbist, SS  +21.9 ps       +26.9 ps         ``u_builder.slot_state[1][0]`` to lane 0's
                                                                  ``s5_occupied[0]``, the path that loses 87 ps to
                                                                  skew at global route

@@ -59,6 +59,9 @@ Run   Date       Stage reached  WNS       TNS      Hold      Overflow   DRC    A
 24    2026-12-28 final and own  +21.9 ps  0        +5.9 ps   0          571    14,953 um2
                  checks         (ECO)     (ECO)    (ECO)                (full
                                                                         check)
+25    2026-12-28 sign-off and   +10.0 ps  0        +1.6 ps   0          702    14,933 um2
+                 own checks     (signoff)          (signoff)            (full
+                                                                        check)
 ===== ========== ============== ========= ======== ========= ========== ====== ============
 
 Records:
@@ -115,3 +118,7 @@ Records:
   blockages and mirrored cells in the marker repair and held nets without the tree's rule. Its marker stage and ECO
   ended with no marker between nets (571 within one net), sign-off refused ``--release`` with ``--record``, and
   ``make checks`` failed on one macro clock pin (``u_store.u_pair_lo.u_macro``, 33.7 ps ahead at SS).
+- Run 25 (run25.rst) is release 1.2: one ``make signoff`` from a fresh clone of 0bd204f, with leaf parents at their
+  loads and macro taps off paths across macros in the tree stage, the threshold and macro trims ahead of the ECO's
+  repairs, late lockup latches on earlier leaves of their group, and the final trim at SS, TT and FF. Sign-off with its
+  release bars gave SIGNOFF PASS (skew 70.7 ps at FF, setup +10.0 ps, hold +1.6 ps), and ``make checks`` passed.

@@ -4,23 +4,30 @@ Rhea-ESS is the occupancy-octree builder and empty-space skipper of a 4D ultraso
 
 The block is one flat ASAP7 level, `rhea_ess`, at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
 
-![Final layout of flow run 19, release 1.1](runs/layout.png)
+![Final layout of flow run 25, release 1.2](runs/layout.png)
 
-**Status: release 1.1 is signed off. Release 1.2 is in preparation; its first release run (flow run 24) did not pass.** Release 1.1, commit a80a365, gave SIGNOFF PASS in one `make signoff` from a clean checkout (flow run 19), and the project's own checks passed after it: setup +26.9 ps and hold +6.2 ps in every mode, no slew miss, clock skew 65.8 ps and IR drop 1.91% at worst. The commits after it change the flow for release 1.2 (below), and the targets table stays that of run 19 until a release run of these changes passes.
+**Status: release 1.2 is signed off.** Release 1.2, commit 0bd204f, gave SIGNOFF PASS with sign-off's release bars in one `make signoff NUM_CORES=12` from a clean checkout (flow run 25), and every own check passed after it: clock skew 70.7 ps at the worst corner, every macro clock pin inside its window, setup +10.0 ps and hold +1.6 ps in every mode, IR drop 1.70% at worst. The setup and hold margins are under release 1.1's (+26.9 and +6.2 ps); both losses are traced below and stay open. The targets table below is run 25's.
 
-## Release 1.2, in preparation
+## Release 1.2
 
-Release 1.2 keeps the frozen RTL and adds what a metal-only change needs. These are in the flow now, judged by flow runs 20 to 24 (runs/run20.rst, runs/run22.rst, runs/run24.rst):
+Release 1.2 is commit 0bd204f. Its release run, flow run 25, was one `make signoff NUM_CORES=12` from a fresh clone of that commit into an empty build folder, on 2026-12-28 from 04:34 to 08:12: every stage to GDS, the hand-off views, `signoff run signoff/rhea_ess.toml --release -j 14` (06:29 to 07:56) and `make checks`, which passed. Its verdict:
 
-- Spare cells: 29 groups of 13 cells (0.91% of cells, 0.81% of cell area) placed after global placement, their flops stitched into the chains (16 chains of 434 to 435 flops, no link over 38.0 um) and a spare map at placement and at the final stage (doc/integration.rst, Spare cells).
-- Macro clock taps within 110 um, and `make checks` fails when a macro clock pin stands outside 60 +/- 15 ps ahead of the registers' mean at SS (`macro_clock`). In run 24 it failed: `u_store.u_pair_lo.u_macro` stood 33.7 ps ahead on the final extraction (67.3 ps on the tree's estimate, 18.5 ps at global route). Moving its buffer one level up the tree overshoots (107.5 ps ahead at global route in a trial), so the fix is open (runs/run24.rst).
-- The tree stage splits the nets above the leaves that the leaf split's copies spread over more than 100 um (run 22: 4 nets, 17 buffers). With the spares, skew at global route read 95.0 ps against 117.0 without this split and 77.2 ps in run 20 without spares (R26).
-- Router markers (R21): the router's own checker reads markers on a route that the router ended at none (714 on run 22's route). A stage of its own (`make clean_route`) checks the whole block, routes again the nets of the markers between nets with every other wire held, with blockages over the places of this and earlier rounds' markers and a mirrored cell where a marker stays at one cell's pins, and stops the flow on any left after three rounds; markers within one net, which lie between two vias of one net that its own wire joins, are counted. Held nets route without the tree's non-default rule, whose spacing against rails the router counted on held wires and its checker does not: a round of 166 nets took 12 minutes in run 24, against 55 in run 22. In run 24 the stage took 88 markers between nets to 3, 1 and 0 in 40 minutes. The ECO routes only its changed nets, and the same check and repair follow it: in run 24 they took 63 minutes (67 markers, then 1, 1 and 0), over the 30-minute bound.
-- The hand-off SDCs time shift as sign-off does, and `views_sdc` fails on an unconstrained endpoint without a written reason: on run 24's final views none in func, shift and capture (9,580 in shift before), and 281 in MBIST, each with its reason.
-- `make signoff` runs sign-off with its release bars (`--release`), which compare the main figures with runs/signoff.csv; `make signoff_record` writes that record from a build.
-- ECO 1 (release 1.3) is prepared in `eco/`: the RTL, bench, model and design patches, the ECO script on release 1.2's final database and its sign-off configuration. It has not run on a release 1.2 database.
+    SIGNOFF PASS rhea_ess: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Run 24, one `make signoff NUM_CORES=12` from a clean clone of 1467962, did not pass: sign-off 1.6d refused `--release` with `--record` in one run (SIGNOFF ERROR), and `make checks` then passed every check but `macro_clock`. A full sign-off run on its build, started by hand, gave SIGNOFF FAIL on one item, clock skew 88.2 ps against the 80 ps goal (R26), with setup +21.9 ps and hold +0.9 ps (release 1.1: +26.9 and +6.2 ps) and every other check passing (runs/run24.rst). Open before the next release run: the skew, which now fails sign-off's goal; hold at +0.9 ps at lane 0's upper context macro's data pin; the macro clock window at `u_pair_lo`; the ECO stage's 30-minute bound (with held wires over new cells routed again, ea9c8b3, a trial's ECO route ended at no marker by the router's count, and its full check found 2 between nets); the skew at global route (95.0 ps, R26), which costs setup (+16.9 ps at global route against run 20's +26.2 ps; +21.9 ps after the ECO on its own extraction in run 24).
+runs/run25.rst is its record, with the trials on run 24's databases that found the changes. Release 1.2 keeps the frozen RTL and closes, on that run:
+
+- Spare cells: 29 groups of 13 cells (0.91% of cells, 0.81% of cell area) placed after global placement, their flops stitched into the chains (16 chains of 434 to 435 flops, longest link 38.0 um, 581 lockup latches) and a spare map at the final stage (doc/integration.rst, Spare cells).
+- Macro clock pins: all 14 stand 52.2 to 69.8 ps ahead of the registers' mean at SS (27.3 to 44.2 ps at FF), by `make macro_offsets` as sign-off reads skew, and `make checks` fails on a pin outside 60 +/- 15 ps (`macro_clock`). The tree stage takes no macro tap whose wire would cross a macro both ways round: in run 24 `u_pair_lo`'s tap crossed banks 0 and 1 and the pin stood 33.7 ps ahead.
+- Clock skew (R26): 68.3, 69.1 and 70.7 ps at SS, TT and FF against the 80 ps goal. Run 24's 88.2 ps was FF's, set by lockup latches' falling edges on a wire-heavy branch. The tree stage puts each leaf parent at its loads, the ECO trims thresholds and macro buffers ahead of its repairs and moves late lockup latches to earlier leaves of their group, and the final stage trims at all three corners above the ECO's hold and setup.
+- Router markers (R21): the route's marker stage took 86 markers between nets to 4 and 0 in two rounds (26 minutes). The ECO's route ended at no marker by the router's count, and its check and one repair round took 3 markers between nets to 0; the ECO stage took 25 minutes at 12 threads, within its 30-minute bound. A marker left after three rounds stops the flow.
+- Hand-off SDCs: `views_sdc` found no unconstrained endpoint in func, shift and capture, and 281 in MBIST, each with its written reason.
+
+Open in release 1.2:
+
+- Setup +10.0 ps (release 1.1: +26.9 ps). The worst path, `u_store.source_s4[3]` to lane 1's `s5_occupied[7]`, stood at -36.5 ps on the clean route's extraction: its nets cross the banks' block twice, and the route laid them longer than run 24's (99.0 ps of wire and 309 ps of slew at one pin), which the global route's estimate (+17.2 ps) did not show. The ECO's sizing repair brought it to +10.0 ps.
+- Hold +1.6 ps (release 1.1: +6.2 ps), from `scan_in[6]` to lane 1's `ready_queue[31]/SI`, whose input delay counts from the register nearest the mean arrival. The ECO read the SDC before its trim moved that register and the capture flop's leaf, so its repair ended at +4.9 ps on a reading that a fresh session puts at -4.7 ps. A trial on run 25's clean route with the SDC read again after the trim (not committed, since make must rebuild release 1.2) ended the final stage at +3.8 ps on the flow's own reading (runs/run25.rst).
+- ECO 1 (release 1.3) is prepared in `eco/`: the RTL, bench, model and design patches, the ECO script on release 1.2's final database and its sign-off configuration. It has not run on run 25's database.
+- runs/signoff.csv still holds release 1.1's figures. Run 25's `--release` run compared its figures with them and passed within the record's tolerance; `make signoff_record` on a release 1.2 build writes release 1.2's record, and has not run.
 
 ## Release 1.1
 
@@ -37,7 +44,7 @@ Release 1.0 (commit e3a47ac, flow run 15, runs/run15.rst) failed `electrical` al
 
 ## Targets and results
 
-Figures are from flow run 19, release 1.1 (a80a365), unless the row says otherwise. Every figure of its sign-off equals flow run 18's except the bench's run time.
+Figures are from flow run 25, release 1.2 (0bd204f), unless the row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -51,30 +58,30 @@ Figures are from flow run 19, release 1.1 (a80a365), unless the row says otherwi
 | Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 100% (20 of 20); survivor 94 is killed by `mbist_close`; the four general survivors (17, 18, 26, 32) are proved equivalent by `make mutant_proofs` (17 since ab1a18d), which sign-off does not count | sign-off `mutants` |
 | Gate-level bench on the final netlist | passes | 14 of 14 items | sign-off `gatesim` |
 | MBIST on the netlist, played from the SVF protocol | under 40,000 cycles | 5,129 clk cycles from the run bit's Update-DR to done; every macro passes, and faults planted in lane 0 and lane 1's upper context macros fail those two alone | own check `mbist_netlist` |
-| Scan shift, played from the STIL protocol | passes | 13,804 output compares and 20,667 scan cell states in 3 loads as the protocol gives | own check `scan_shift` |
-| Scan chains | 16 within one flop, links at most 40 um | 430 to 431 flops, longest link 38.0 um, 578 lockup latches (131 at a tree branch, 434 at a clock gate, 13 between cells of one group; 1,426 in run 12) | own checks `scan_chains`, `lockup_causes` |
+| Scan shift, played from the STIL protocol | passes | 13,938 output compares and 20,841 scan cell states in 3 loads as the protocol gives | own check `scan_shift` |
+| Scan chains | 16 within one flop, links at most 40 um | 434 to 435 flops with the spare flops, longest link 38.0 um, 581 lockup latches (12 between cells of one clock group; 578 in release 1.1, 1,426 in run 12) | own checks `scan_chains`, `lockup_causes` |
 | Control outputs after reset, four-state | none unknown | none in 1,630 clk samples | own check `x_after_reset` |
-| Hand-off views read back, port budgets | every view read, every port within its budget | every view read back; the tightest port, `seg_out_valid`, uses 505.6 of its 671 ps | own check `views_check` |
-| Hold buffers | under 8% of cell area | 3.32%, 3,027 buffers | own check `hold_buffers` |
-| SLVT share | at most 25% of cells | 17.56% | own check `slvt_share` |
-| Clock skew over flops | 80 ps at SS | 65.8 ps at SS (run 15: 65.8 ps); 61.8 ps at FF on the same extraction | sign-off `goals`; FF by `make macro_offsets` |
-| Macro clock pins, SS | 60 +/- 15 ps ahead of the registers' mean | -73.3 to -36.0 ps on the final extraction after the final stage's macro trim; lane 1's upper context macro (-36.0 ps) is outside the window (open), the other nine inside (run 15, without the trim: three outside) | `make macro_offsets` |
-| Clock-pin slew at TT | 60 ps | 50.5 ps at worst | sign-off `clocks` |
-| Routing | no marker, M1 to M7 | clean, 428,107 um of wire and 582,458 vias | sign-off `routing` |
-| DRC | no class beyond a stock block's | none in the 59 of 294 windows that the deck drew; 25,651 markers in rules that stock blocks break too | sign-off `drc` |
-| Setup in every mode at SS | no negative slack | +26.9 ps in func, capture and mbist (run 15: +26.5); shift +265.6 ps | sign-off `slack` |
-| Hold in every mode at FF | no negative slack | +6.2 ps (run 15: +4.8, run 12: +5.0) | sign-off `slack` |
-| Slew | 0.32 ns | none over in any mode or corner, worst 0.286 ns at SS (run 15: six pins over, worst 0.3406 ns) | sign-off `electrical` |
+| Hand-off views read back, port budgets | every view read, every port within its budget | every view read back; the tightest port, `seg_out_valid`, uses 490.4 of its 671 ps; no endpoint unconstrained without a written reason (281 in MBIST, with theirs) | own checks `views_check`, `views_sdc` |
+| Hold buffers | under 8% of cell area | 3.38% of the cell area | own check `hold_buffers` |
+| SLVT share | at most 25% of cells | 17.42% | own check `slvt_share` |
+| Clock skew over registers | 80 ps (sign-off reads the worst corner) | 70.7 ps at FF, 69.1 ps at TT, 68.3 ps at SS (release 1.1: 65.8 ps; run 24: 88.2 ps at FF) | sign-off `goals`; each corner from sign-off's latencies and `make macro_offsets` |
+| Macro clock pins, SS | 60 +/- 15 ps ahead of the registers' mean | -69.8 to -52.2 ps on the final extraction, all 14 pins inside; -44.2 to -27.3 ps at FF | own check `macro_clock`, `make macro_offsets` |
+| Clock-pin slew at TT | 60 ps | 39.8 ps at worst | sign-off `clocks` |
+| Routing | no marker, M1 to M7 | clean, 428,527 um of wire and 584,596 vias | sign-off `routing` |
+| DRC | no class beyond a stock block's | none in the windows that the deck drew; 25,906 markers in rules that stock blocks break too | sign-off `drc` |
+| Setup in every mode at SS | no negative slack | +10.0 ps in func, capture and mbist (release 1.1: +26.9 ps, loss traced under Release 1.2); shift +259.8 ps | sign-off `slack` |
+| Hold in every mode at FF | no negative slack | +1.6 ps in mbist, +2.2 ps in func and capture, +2.3 ps in shift (release 1.1: +6.2 ps, loss traced under Release 1.2) | sign-off `slack` |
+| Slew | 0.32 ns | none over in any mode or corner, worst 0.290 ns at SS | sign-off `electrical` |
 | LVS, equivalence, crossings | pass | pass | sign-off `lvs`, `equiv`, `rtl`, `crossings` |
-| Power, workload's second phase, TT | recorded | 67.3 mW (in run 15, 45.7 mW of it in the macros' Liberty views) | sign-off `power` |
-| Power in MBIST and in shift, TT | recorded | 39.5 mW and 9.9 mW (run 13: the same to 0.1 mW) | `make test_power` on run 18's final netlist, which equals run 19's, e61b783 |
-| Static IR drop | 2.4% at the workload's peak | VDD 1.91% (13.4 mV), VSS 1.81% (12.7 mV) (run 15: 1.72% and 1.81%) | sign-off `ir` |
+| Power, workload's second phase, TT | recorded | 66.8 mW, 45.7 mW of it in the macros' Liberty views (release 1.1: 67.3 mW) | sign-off `power` |
+| Power in MBIST and in shift, TT | recorded | 39.5 mW and 9.9 mW on release 1.1's netlist (run 18, e61b783); not measured on run 25's | `make test_power` |
+| Static IR drop | 2.4% at the workload's peak | VDD 1.70% (11.9 mV), VSS 1.44% (10.1 mV) (release 1.1: 1.91% and 1.81%) | sign-off `ir` |
 
-Figures from the flow rest on the macros' typical-only timing views, derated as the plan describes, and are estimates. Run 19's sign-off read signoff/pending as committed in a80a365, with no row.
+Figures from the flow rest on the macros' typical-only timing views, derated as the plan describes, and are estimates. Run 25's sign-off read signoff/pending as committed in 0bd204f, with no row.
 
 ## RTL freeze and outline
 
-The RTL is frozen at b7b4c82, the last commit that changed rtl/. The full passes of flow runs 11 to 19 called for no RTL change. The worst setup path of run 19, the return select of the plan's budget section (`u_store.source_s4[2]` to lane 0's `s5_occupied[7]`), met setup by 26.9 ps, so the select register was not duplicated.
+The RTL is frozen at b7b4c82, the last commit that changed rtl/. The full passes of flow runs 11 to 25 called for no RTL change. The worst setup path of run 19, the return select of the plan's budget section (`u_store.source_s4[2]` to lane 0's `s5_occupied[7]`), met setup by 26.9 ps, so the select register was not duplicated; in run 25 the same select, to lane 1's `s5_occupied[7]`, meets it by 10.0 ps.
 
 The frozen netlist measures 5,548.9 um2 of standard cells and 8,146.0 um2 of macros (floorplan of flow runs 10 and 11). At 54% starting utilization and an aspect of 3:2 that gives this outline:
 
@@ -108,14 +115,14 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 - doc/design_review.rst: the review findings and what covers each.
 - runs/runs.rst: every run of the flow and a record of each that decided something.
 - runs/signoff.csv: the figures of flow run 19's sign-off, written by `signoff run --record` (unchanged from run 18's).
-- runs/worst_paths.txt: the worst setup and hold path of each mode in flow run 19, cut from its sign-off reports by scripts/worst_paths.py (`make worst_paths RUN=19`).
+- runs/worst_paths.txt: the worst setup and hold path of each mode in flow run 25, cut from its sign-off reports by scripts/worst_paths.py (`make worst_paths RUN=25`).
 
 ## Open items
 
-signoff/pending holds no row, and release 1.1 is signed off. These items are the plan's own targets or weaknesses that sign-off does not judge, and what was not run.
+signoff/pending holds no row, and release 1.2 is signed off. These items are the plan's own targets or weaknesses that sign-off does not judge, and what was not run.
 
-- Macro clock offsets: on run 18's extraction, which run 19 repeats, nine of ten macros stand 52.8 to 73.3 ps ahead of the registers' mean at SS, read by `make macro_offsets` as sign-off reads skew, and lane 1's upper context macro 36.0 ps ahead, 9 ps short of the window, on a tap 141 um away. The tree stage now reaches 110 um at most (lane 1's upper context macro takes a tap 44 um away on run 21's tree), which no extraction has measured yet.
-- The ECO's detailed route stopped with DRT-1231 at the scan enable pin of `u_builder.group1[2]` in runs 13 to 19, and its retry stalled at 482 router markers in runs 18 and 19, which sign-off's routing check and DRC deck passed; the ECO took 108 minutes in run 19. Run 20 found the cause: the ECO routed the whole block again, and the route stage left 696 markers that the router's own count missed. Run 22 found that most such markers (626 of 714) lie within one net, between two vias that its own wire joins, and come back when the net is routed again, and that the router's count in a route of some nets holds markers on the held nets that its checker does not find, so that count never ends. Trials on run 22's route found that 491 of those 502 markers name a net with the tree's non-default rule, at clock buffers' access vias beside a rail, where the checker on the routed database finds none (a table of ten is in runs/run24.rst); held nets now route without the rule. In run 24 the ECO's stage ended with no marker between nets after three repair rounds, in 63 minutes; its route had met held wires over its new cells (shorts on M2 with new lockup latches), which ea9c8b3 routes again, not yet run through a route. No run has yet shown an ECO within 30 minutes.
+- Margins of release 1.2: setup +10.0 ps and hold +1.6 ps, under release 1.1's +26.9 and +6.2 ps, traced under Release 1.2 and in runs/run25.rst. The SDC read again after the ECO's trim is tried on run 25's clean route and not in the flow.
+- The ECO's route: in run 25 its route ended at no marker by the router's count and the full check's 3 markers between nets went in one repair round; the stage took 25 minutes at 12 threads. Markers within one net (702 in run 25), between two vias that the net's own wire joins, are counted and not repaired; sign-off's routing check and DRC deck pass them.
 - Mutants: sign-off still counts four survivors of the general draw, since it does not read the project's proofs. `make mutant_proofs` proves 18, 26 and 32 equivalent, and 17 (lane 1's clock gate held open by an inverted test enable) in three parts: the lane against its copy up to a swap of slots 0 and 1 (k-induction, depth 3), the S4 and S5 logic alike from any state, and the MBIST engine's protocol at lane 1 (PDR). The proof of 17 assumes a reset before use (without one, lane 1's `disp_ready` can differ from power-up), models the clock gate as an enable, and rests on two facts read from the RTL but not proved: the node store answers lane 1 the same for the same valid requests, and the block reads the lane's request fields only with `nreq_valid` and its segment data only with `seg_push`.
 - Bench time: sign-off notes that the bench's runs took 48 s together in run 19 (55 s in run 18), over the 40 s above which it calls gatesim and mutants slow, on a machine that ran other checks beside them.
 - The DRC deck draws 59 of the die's 294 windows a run. On run 18's GDS the sign-off draw and two more (`signoff run --only drc --seed 2` and `--seed 3`, 26,216 and 28,111 markers in stock rules) passed, as `--seed 2` and `--seed 3` did on run 13's GDS. The draws may overlap, and no run has covered every window.
