@@ -94,7 +94,7 @@ The frozen netlist measures 5,548.9 um2 of standard cells and 8,146.0 um2 of mac
 
 Tools the project needs: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout and the ASAP7 platform of the flow.
 
-- `make ci` is the test command, and `.ci/run` calls it. It runs `signoff run signoff/rhea_ess.toml --only lock,design,bench,mutants,coverage`, the mutant proofs, the flow through placement, `signoff run --early` on the placed database, the floorplan check with its bad cases, the scan chain check on the placed database, and the route check's reading of marker reports with its bad cases (`make route_check_cases`). On a clean checkout of 4d816ed, with an empty HOME, `.ci/run` passed in 18 minutes (1,089 s) on an otherwise idle machine. `make ci NUM_CORES=3` passed on a clean clone of f6adbc3 in 34 minutes, beside a 12-thread route.
+- `make ci` is the test command, and `.ci/run` calls it. It runs `signoff run signoff/rhea_ess.toml --only lock,design,bench,mutants,coverage`, the mutant proofs, the flow through placement, `signoff run --early` on the placed database, the floorplan check with its bad cases, the scan chain check on the placed database, and the route check's reading of marker reports with its bad cases (`make route_check_cases`). On a clean checkout of 610a620, with an empty HOME, `.ci/run` passed in 19 minutes (1,119 s) on an otherwise idle machine. `make ci NUM_CORES=3` passed on a clean clone of f6adbc3 in 34 minutes, beside a 12-thread route.
 - `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make clean_route`, `make eco` and `make final` build each stage under `build/flow/` (or `FLOW_BUILD=`). A stage is rebuilt when the content of its inputs changes, and each stage saves its database. `make clean_route` runs the router's own check of the whole block (flow/route_check.tcl) on a copy of the routed database, routes again the nets that its markers between nets name, and stops on such a marker left after three rounds; the ECO stage ends with the same check and repair.
 - `make views` writes the hand-off views beside the final database: GDS, LEF (supply pins on M9 under the bump pads), Liberty at each corner (one session a corner), the netlist, the SPEF of each corner, an SDC for each mode, the STIL scan protocol and the SVF MBIST protocol.
 - `make checks` runs the project's own checks on the final build: the scan shift played from the STIL file, the MBIST played from the SVF file, unknown outputs after reset, SLVT share, hold buffers, scan chains, lockup latches by cause, clock slew, each macro clock pin's offset at SS, and the read-back of every view with the port budgets and a written reason for every unconstrained endpoint. `make checks_cases` shows each of them failing on a bad input.
