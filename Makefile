@@ -133,6 +133,9 @@ VIEWS := $(FLOW_BUILD)/final
 # The stage whose database the views are written from. An ECO's build names its own.
 VIEWS_SOURCE ?= $(call stamp,final,$(FINAL_KEY))
 VIEW_BUMPS ?= flow/bumps.tcl
+# The constraints that the views are written from. An ECO's build names its patched copy.
+CONSTRAINTS ?= constraints
+export CONSTRAINTS
 .PHONY: gds lef lib netlist spef sdc stil svf views
 
 gds: $(VIEWS)/rhea_ess.gds
@@ -164,12 +167,12 @@ $(VIEWS)/rhea_ess.lef: $(VIEWS_SOURCE) flow/abstract.tcl flow/settings.tcl $(VIE
 	VIEW_BUMPS=$(VIEW_BUMPS) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_abstract.log
 
 # Each mode is read in a session of its own, since one SDC's case analysis would stay in force for the next.
-$(VIEWS)/rhea_ess_%.sdc: $(VIEWS_SOURCE) flow/mode_sdc.tcl constraints/%.sdc constraints/clocks.sdc \
-  constraints/ports.sdc
+$(VIEWS)/rhea_ess_%.sdc: $(VIEWS_SOURCE) flow/mode_sdc.tcl $(CONSTRAINTS)/%.sdc $(CONSTRAINTS)/clocks.sdc \
+  $(CONSTRAINTS)/ports.sdc
 	VIEW_MODE=$* $(OPENROAD) flow/mode_sdc.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_sdc_$*.log
 
 $(VIEWS)/rhea_ess_%.lib: $(VIEWS_SOURCE) $(VIEWS)/rhea_ess_%.spef flow/timing_view.tcl \
-  constraints/func.sdc constraints/clocks.sdc constraints/ports.sdc
+  $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/clocks.sdc $(CONSTRAINTS)/ports.sdc
 	VIEW_CORNER=$* $(OPENROAD) flow/timing_view.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_view_$*.log
 
 # TEST PROTOCOLS
@@ -221,21 +224,35 @@ include eco/eco.mk
 
 clean_flow:
 	rm -rf $(FLOW_BUILD)/keys $(FLOW_BUILD)/synth $(FLOW_BUILD)/final $(FLOW_BUILD)/eco $(FLOW_BUILD)/objects \
-	  $(FLOW_BUILD)/[2-6]_*.odb
+	  $(FLOW_BUILD)/[2-6]_*.odb $(ECO2_BUILD) $(ECO1_BUILD)
 
-# The run applies sign-off's release bars, among them that its main figures lie within 2% of runs/signoff.csv. Sign-off
-# records no figures in a release run (run 24 stopped with SIGNOFF ERROR on --release with --record), so the record is
-# written before, by `make signoff_record` on a build of the same sources, and committed. The project's own checks run
-# after sign-off whatever its verdict, and the target fails if either does.
+# Each run applies sign-off's release bars, among them that its main figures lie within 2% of runs/signoff.csv.
+# Sign-off records no figures in a release run (run 24 stopped with SIGNOFF ERROR on --release with --record), so the
+# record is written before, by `make signoff_record` on a build of the same sources, and committed. Release 1.2 and
+# ECO 2 share the design's name, and so its record. The project's own checks run after each sign-off whatever its
+# verdict, and the target fails if any does.
 SIGNOFF_JOBS := 14
 
-.PHONY: signoff_record
+.PHONY: release_signoff eco2_signoff signoff_record
 signoff: clean_flow
-	$(MAKE) views
+	status=0; \
+	$(MAKE) release_signoff || status=1; \
+	$(MAKE) eco2_signoff || status=1; \
+	exit $$status
+
+release_signoff: views
 	status=0; \
 	signoff run signoff/rhea_ess.toml -D build=$(FLOW_BUILD) --out $(FLOW_BUILD)/signoff --release \
 	  -j $(SIGNOFF_JOBS) || status=$$?; \
 	$(MAKE) checks || status=1; \
+	exit $$status
+
+eco2_signoff: eco2_synth eco2_views
+	status=0; \
+	signoff run signoff/rhea_ess_eco2.toml -D build=$(FLOW_BUILD) -D eco=$(ECO2_BUILD) --out $(ECO2_BUILD)/signoff \
+	  --release -j $(SIGNOFF_JOBS) || status=$$?; \
+	$(MAKE) eco2_checks || status=1; \
+	$(MAKE) eco2_checks_cases || status=1; \
 	exit $$status
 
 # A full sign-off run on the build as it stands, which writes its figures to runs/signoff.csv.
@@ -264,9 +281,10 @@ check_floorplan_cases: place
 CI_BUILD := build/ci
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci_function ci_early ci_scan_chains
+.PHONY: ci ci_function ci_eco2_function ci_early ci_scan_chains
 
-ci: ci_function mutant_proofs place ci_early check_floorplan check_floorplan_cases ci_scan_chains route_check_cases
+ci: ci_function ci_eco2_function mutant_proofs place ci_early check_floorplan check_floorplan_cases ci_scan_chains \
+  route_check_cases
 
 # The route check's reading of a marker report: a report with markers within one net only passes, one with a marker
 # between nets or one that cannot be read fails.
@@ -283,6 +301,10 @@ route_check_cases:
 
 ci_function:
 	signoff run signoff/rhea_ess.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_BUILD)/function
+
+# The same checks on ECO 2's patched copy of the sources.
+ci_eco2_function: eco2_sources
+	signoff run signoff/rhea_ess_eco2.toml -D eco=$(ECO2_BUILD) --only $(CI_FUNCTION_CHECKS) --out $(CI_BUILD)/eco2_function
 
 ci_early: place
 	signoff run signoff/rhea_ess.toml -D build=$(FLOW_BUILD) --early $(FLOW_BUILD)/4_place.odb --out $(CI_BUILD)/early

@@ -54,7 +54,7 @@ File                     Content
 - The abstract's signal pins are the database's pin shapes. The supply pins are the parts of the M9 straps that lie under a bump pad of their own rail, taken from the grid's wires and the bump map of these notes. M1 to M8 are obstructed over the whole die, and the rest of the M9 strap metal is an obstruction too. A pad with no strap of its rail under it stops ``make views``.
 - Each timing model is written in an OpenROAD session that holds only its own corner's libraries, since with several corners loaded the fast model takes the slow clock-to-output. The SDC's driving cells are left out of that session, because ``write_timing_model`` would add the clock port's driver to every arc. In run 12 that driver, a BUFx2, put 64 to 68 ps into each clock-to-output at SS. The supplies are pg_pins.
 - ASAP7 gives one set of extraction rules, so the kit has no RC corners. The SPEF of each corner is a link to the one extraction of the final database, the same parasitics that sign-off reads at every corner.
-- Each mode's SDC is written on the final database at SS from the constraints of that mode. Port delays count from the register nearest the mean clock arrival (``-reference_pin``). The macro derates in these files are those of SS (1.50 late, 0.90 early). At FF the constraints use 1.10 late and 0.72 early.
+- Each mode's SDC is written on the final database at SS from the constraints of that mode. Port delays count from the register nearest the mean clock arrival (``-reference_pin``). The macro derates in these files are those of SS (1.665 late, 0.90 early). At FF the constraints use 1.10 late and 0.639 early. These derates replace the 5% on-chip variation on the macros, so each holds the kit flops' widest ratio between corners with 5% on top.
 
 The read-back (``make views_check``) reads each view with the tool that uses it. For flow run 18 it gave:
 
@@ -126,7 +126,7 @@ The mean ``tck`` insertion is 104.9 ps at SS and 65.9 ps at FF.
 Resets
 ------
 
-``rst_n`` and ``trst_n`` may be asserted alone or together, in any order. Their minimum lengths, and what each one clears, are given in the Resets section of the Rhea-ESS interface document. Both must be asserted at power-up.
+At power-up, ``rst_n`` must stay asserted for at least three ``clk`` cycles after ``trst_n`` is asserted, since the ``test_mode`` synchronizer has no reset of its own. After that the two resets may be asserted alone or together, in any order and in any cycle. Their minimum lengths, and what each one clears, are given in the Resets section of the Rhea-ESS interface document.
 
 Power
 -----
@@ -184,7 +184,7 @@ The MBIST protocol is the SVF file ``rhea_ess_mbist.svf``, which ``make views`` 
 The tester must:
 
 - keep ``clk`` running at 850 MHz from before ``trst_n`` is released until MBIST_STATUS has been read. The specification bounds a run at 40,000 ``clk`` cycles, which is 2,353 ``tck`` cycles at 50 MHz, and seven more carry done into MBIST_STATUS. The 2,400 cycles of RUNTEST cover both only at full clock rate, so a slower ``clk`` needs a longer RUNTEST.
-- assert ``rst_n`` at power-up together with ``trst_n``, since the ``test_mode`` synchronizer has no reset of its own, and hold it high from before run is written until MBIST_STATUS has been read. A ``rst_n`` during the march restarts it. One during the result transfer reports the run aborted (bit 1), and the run must then be repeated.
+- keep ``rst_n`` asserted at power-up for at least three ``clk`` cycles after ``trst_n`` is asserted, since the ``test_mode`` synchronizer has no reset of its own, and hold it high from before run is written until MBIST_STATUS has been read. A ``rst_n`` during the march restarts it. One during the result transfer reports the run aborted (bit 1), and the run must then be repeated.
 - hold ``ray_in_valid`` low, since the run waits for empty lanes and an idle front end. The voxel stream may continue, because the pass-through is not interrupted.
 
 On the final netlists of flow runs 13 and 15, done rises 5,129 ``clk`` cycles after the Update-DR that writes run (check ``mbist_netlist``, which also plants a fault in two macros and expects exactly their two fail bits).
@@ -233,6 +233,6 @@ A metal-only fix uses the spares as follows:
 Revision
 --------
 
-Release 1.3 is release 1.2 with ECO 1, made in metal alone, so the two have the same pins, outline and cell placement. The chip's test program or boot code tells them apart by reading IDCODE over the TAP. After ``trst_n`` or Test-Logic-Reset the instruction register holds IDCODE, so 32 cycles of Shift-DR give the register, least significant bit first. Bits 31:28 are the version, 1 on release 1.2 (``0x1E55_0C3B``) and 2 on release 1.3 (``0x2E55_0C3B``). On a chain of several devices the other devices' registers are shifted past as for any 1149.1 read.
+Release 1.2.1 is release 1.2 with ECO 2, and release 1.3 is release 1.2.1 with ECO 1. Both ECOs are made in metal alone, so the three have the same pins, outline and cell placement. Release 1.2.1 keeps release 1.2's IDCODE. The chip's test program or boot code tells release 1.3 from the others by reading IDCODE over the TAP. After ``trst_n`` or Test-Logic-Reset the instruction register holds IDCODE, so 32 cycles of Shift-DR give the register, least significant bit first. Bits 31:28 are the version, 1 on releases 1.2 and 1.2.1 (``0x1E55_0C3B``) and 2 on release 1.3 (``0x2E55_0C3B``). On a chain of several devices the other devices' registers are shifted past as for any 1149.1 read.
 
-Release 1.2 always leaves bit 31 of volume-complete and volume-skipped records at 0, so software that relies on the lost flag should check for version 2 first. The MBIST protocol that ``make views`` writes expects the IDCODE of the RTL that the build was made from.
+Releases 1.2 and 1.2.1 always leave bit 31 of volume-complete and volume-skipped records at 0, so software that relies on the lost flag should check for version 2 first. The MBIST protocol that ``make views`` writes expects the IDCODE of the RTL that the build was made from.

@@ -12,7 +12,7 @@ All ports except the TAP pins are synchronous to the rising edge of ``clk``. The
 Port                             Width Dir    Function
 ================================ ===== ====== ============================================================
 ``clk``                          1     in     block clock, 850 MHz
-``rst_n``                        1     in     asynchronous reset of the ``clk`` domain, active low
+``rst_n``                        1     in     reset of the ``clk`` domain, active low, synchronized inside
 ``vox_in_valid``                 1     in     beat valid
 ``vox_in_first``                 1     in     first beat of a volume, qualified by ``vox_in_valid``
 ``vox_in_data``                  64    in     eight voxels, voxel *i* in bits ``8i+7:8i``
@@ -72,7 +72,7 @@ root     1     none   minimum and maximum of the volume
 
 The block holds two volume slots. Each slot is free, building, complete or rendering. After ``rst_n`` both slots are free and no volume is rendered.
 
-- A volume claims a slot at its first L0 group write, when its eighth brick closes (4,096 beats after ``vox_in_first``). It takes the free slot, or slot 0 when both are free. If no slot is free the whole volume is skipped by the builder. Its voxels still pass through with their sideband, and a volume-skipped record (reason 0) is sent.
+- A volume claims a slot at its first L0 group write, when its eighth brick closes. The claim is made at the third edge after the one that samples its 4,096th beat. It takes the free slot, or slot 0 when both are free. If no slot is free the whole volume is skipped by the builder. Its voxels still pass through with their sideband, and a volume-skipped record (reason 0) is sent.
 - A volume becomes complete when its last brick closes and every level up to the root is written. A volume-complete record is sent.
 - A volume cut short by ``vox_in_first`` is abandoned and its slot freed. A volume-skipped record (reason 1) is sent if it had claimed a slot.
 - A complete volume is held until a swap makes it the rendered volume. Every other slot, the one that was rendering and an older complete one, is freed at that moment.
@@ -98,7 +98,9 @@ Kind  Name       Effect
 5-7   reserved   ignored, with an ignored-packet record
 ===== ========== ==================================================================
 
-Every configuration packet (kinds 1 to 7) waits in the front end until every earlier ray has finished, and only then takes effect. A ray has finished when its ray-end record has been accepted at ``seg_out``. While a packet waits, ``ray_in_ready`` is low. A ray therefore sees one configuration from its start to its end.
+Bits that a packet's description below does not name are ignored. A packet that has not been accepted may be withdrawn or changed.
+
+Every configuration packet (kinds 1 to 7) waits in the front end until every earlier ray has finished. It takes effect at the second edge after the first edge, from its acceptance on, at which every earlier ray has finished and no record waits in the merge or on ``seg_out``. A ray has finished when its ray-end record has been accepted at ``seg_out``. While a packet waits, ``ray_in_ready`` is low. A ray therefore sees one configuration from its start to its end.
 
 Ray descriptor
 ~~~~~~~~~~~~~~
@@ -163,9 +165,9 @@ Bits ``2:0`` are the lane enable mask. Rays are dispatched only to enabled lanes
 Swap packet
 ~~~~~~~~~~~
 
-A swap first waits, in the front end, while a slot is building. If no complete volume is held and a volume is pending, it also waits for that volume to claim a slot and then to complete. It then makes the newest complete volume the rendered one and sends a swap record. With no complete volume it changes nothing and says so in the record.
+A swap first waits, in the front end, while a slot is building. If no complete volume is held and a volume is pending, it also waits for that volume to claim a slot and then to complete. A swap counts a volume as pending if the edge that samples its ``vox_in_first`` comes before the edge at which the swap takes effect. Such a swap also waits for a volume that starts after a cut, so a stream that keeps restarting volumes holds it until one completes or the stream stops. It then makes the newest complete volume the rendered one and sends a swap record. With no complete volume it changes nothing and says so in the record.
 
-A waiting swap counts the cycles since the last beat of the volume it waits for. When that count reaches 65,536 the build is abandoned (volume-skipped record, reason 2, also for a pending volume), its slot is freed, and the swap goes on with what is complete. The stream can then no longer block the ray input or MBIST.
+The builder counts the cycles since the last beat. When the count reaches 65,536 while a swap waits, the build is abandoned (volume-skipped record, reason 2, also for a pending volume), its slot is freed, and the swap goes on with what is complete. A beat up to 65,536 cycles after the last one still counts. If the count had already reached 65,536 at the third edge before the edge at which the swap would take effect, the build is abandoned at that edge. A stream that stops can then no longer block the ray input or MBIST.
 
 Fence packet
 ~~~~~~~~~~~~
@@ -201,21 +203,22 @@ Kind  Record            Bits 31:0
 
 A record, once ``seg_out_valid`` is high, stays on ``seg_out_data`` unchanged until it is accepted. Every ray ends with exactly one ray-end record. One ray's records leave in the order of the traversal. Records of different rays, and event records, may interleave in any order, except that a configuration packet's record follows every record of every earlier ray.
 
-In volume-complete and volume-skipped records, every bit of 31:0 that the table does not name is 0.
+In every record, every bit of 31:0 that the table does not name is 0.
 
 Builder records
 ~~~~~~~~~~~~~~~
 
 Volume-complete and volume-skipped records come from the builder, which cannot wait for ``seg_out``. Each case in the slot rules and the swap packet that sends one of these records is an event of that kind. The merge holds one record of each kind in a holding register, and every record then passes through the one port register that drives ``seg_out``. An event reaches its holding register at a fixed rising edge of ``clk``, counted from the edge that samples the beat that causes it (edge 0).
 
-=================== ============================================================================ ===========
-Event               Beat at edge 0                                                               Held from
-=================== ============================================================================ ===========
-volume complete     last beat of the volume (its 2,097,152nd)                                    edge 8
-skipped, reason 0   last beat of the volume's eighth brick (its 4,096th)                         edge 4
-skipped, reason 1   beat with ``vox_in_first`` that cuts the volume short                        edge 4
-skipped, reason 2   last beat before the idle gap, when a swap already waits for the volume      edge 65,540
-=================== ============================================================================ ===========
+=================== ================================================================================ ==============================================================
+Event               Beat at edge 0                                                                   Held from
+=================== ================================================================================ ==============================================================
+volume complete     last beat of the volume (its 2,097,152nd)                                        edge 8
+skipped, reason 0   last beat of the volume's eighth brick (its 4,096th)                             edge 4
+skipped, reason 1   beat with ``vox_in_first`` that cuts the volume short                            edge 4
+skipped, reason 2   last beat before the idle gap, when a swap already waits for the volume          edge 65,540
+skipped, reason 2   last beat before the idle gap, when a swap would take effect after edge 65,539   the edge after the one at which the swap would take effect
+=================== ================================================================================ ==============================================================
 
 The port register takes a record at every edge at which it is empty or its record is accepted, if any record waits. Which of the waiting records it takes (lane FIFOs, front end events and the two holding registers) is free. A record that waits alone is always taken, so with the port register empty a held record enters it one edge after it is held. At the edge at which an event reaches its holding register:
 
@@ -252,12 +255,12 @@ Requests                           Outcome
 two lanes on one bank              one wins by rotating priority; the other's step is cancelled and repeated
 builder write against a lane read  the write wins; the lane's step is cancelled and repeated
 segment against a full lane FIFO   the step is cancelled and repeated
-configuration against rays         the packet waits until every earlier ray has finished
+configuration against rays         the packet waits until every earlier ray has finished and no record waits
 segment merge                      round robin between lanes and the front end's event queue; order free
 builder events against ``seg_out`` held one of each kind, never stall the builder (see Builder records)
 MBIST against traffic              MBIST waits for empty lanes and an idle front end, then owns every macro
 swap against a build               the swap waits for the build, up to the idle limit above
-slot claim and swap in one cycle   the claim sees the slots as they were before the swap
+slot claim and swap at one edge    the claim sees the slots as they were before the swap
 reset in mid-transfer              see Resets
 ================================== ======================================================================
 
@@ -266,11 +269,11 @@ A cancelled step changes no state, so the records of a ray do not depend on coll
 Resets
 ------
 
-``rst_n`` resets the ``clk`` domain. It asserts asynchronously and is released through a two-stage synchronizer. Its minimum length is four ``clk`` cycles. While it is asserted, and outside ``test_mode`` for two cycles after it is released, ``ray_in_ready`` and ``seg_out_valid`` are low, ``vox_out_valid`` is low for beats that arrived in reset, and every lane, slot, interval and pending packet is cleared. The TAP, its instruction and its registers (``test_mode``, MBIST_CTRL and MBIST_STATUS) are not changed by ``rst_n``. A transfer on ``ray_in`` or ``seg_out`` in the first cycle after the reset ends is the first of the new state.
+``rst_n`` resets the ``clk`` domain. Its minimum length is four ``clk`` cycles, and ``clk`` must run while it is asserted. Outside ``test_mode`` it reaches the domain through a two-stage synchronizer on assertion as on release, so ``ray_in_ready`` and ``seg_out_valid`` change only at rising edges of ``clk``. Both outputs fall at the second rising edge of ``clk`` that samples ``rst_n`` low, and a transfer at that edge is still taken. The logic takes its reset values at the third, which clears every lane, slot, interval and pending packet, and beats sampled from that edge on are dropped. On release, beats sampled up to and including the second rising edge of ``clk`` that samples ``rst_n`` high are dropped, and both outputs stay low until that edge. The first beat and the first transfer can be taken at the third. The TAP, its instruction and its registers (``test_mode``, MBIST_CTRL and MBIST_STATUS) are not changed by ``rst_n``.
 
-``trst_n`` resets the TAP asynchronously: Test-Logic-Reset, IDCODE in the instruction register, ``test_mode`` low, MBIST_CTRL and MBIST_STATUS cleared. Its minimum length is one ``tck`` period. Test-Logic-Reset reached through ``tms`` has the same effect. Both resets must be applied at power-up, since the ``test_mode`` synchronizer has no reset of its own. A running MBIST stops within three ``tck`` periods and two ``clk`` cycles, the macros return to function, and nothing is rendered until a new volume completes and a swap arrives.
+``trst_n`` resets the TAP asynchronously: Test-Logic-Reset, IDCODE in the instruction register, ``test_mode`` low, MBIST_CTRL and MBIST_STATUS cleared. Its minimum length is one ``tck`` period. Test-Logic-Reset reached through ``tms`` has the same effect. A running MBIST stops within three ``tck`` periods and two ``clk`` cycles, the macros return to function, and nothing is rendered until a new volume completes and a swap arrives. A run stopped before its march begins changes no slot.
 
-The two resets may be asserted alone or together, in any order and in any cycle. A ``tck`` to ``clk`` transfer cut by ``rst_n`` is taken again after the reset from the TAP register that still holds it.
+At power-up, ``rst_n`` must stay asserted for at least three ``clk`` cycles after ``trst_n`` is asserted, since the ``test_mode`` synchronizer has no reset of its own. After that the two resets may be asserted alone or together, in any order and in any cycle. A ``tck`` to ``clk`` transfer cut by ``rst_n`` is taken again after the reset from the TAP register that still holds it.
 
 TAP
 ---
@@ -305,20 +308,20 @@ MBIST_CTRL 0      run          writing 1 while it is 0 starts a run, writing 0 s
 MBIST
 ~~~~~
 
-Writing run = 1 when it was 0 starts a run. MBIST_STATUS is then cleared and armed. In the ``clk`` domain the run waits until the lanes are empty and the front end holds no packet, with ``ray_in_ready`` held low. Records still waiting in the merge do not delay it. A swap waiting for a build delays it up to the idle limit. The run then abandons any build, frees both slots and the rendered volume, and runs March C- (``{w0}; up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); {r0}``) over every macro in parallel, first with an all-zero background and then with a checkerboard (``0101...`` on even addresses, ``1010...`` on odd ones). A run takes about 5,200 ``clk`` cycles. The voxel pass-through continues throughout. After the run the builder waits for the next ``vox_in_first``.
+Writing run = 1 when it was 0 starts a run. MBIST_STATUS is then cleared and armed. In the ``clk`` domain the run holds ``ray_in_ready`` low and waits for the lanes and the front end to empty. The march begins at the edge after the first cycle in which ``ray_in_ready`` is low for the run, the front end holds no packet and every lane is empty. Records still waiting in the merge do not delay it. A swap waiting for a build delays it up to the idle limit. The run then abandons any build, frees both slots and the rendered volume, and runs March C- (``{w0}; up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); {r0}``) over every macro in parallel, first with an all-zero background and then with a checkerboard (``0101...`` on even addresses, ``1010...`` on odd ones). A run takes about 5,200 ``clk`` cycles. The voxel pass-through continues throughout. A volume whose 4,096th or last beat is sampled within eight edges before the march begins may or may not claim its slot or complete. After the run the builder waits for the next ``vox_in_first``. A ``vox_in_first`` sampled from the third edge before ``ray_in_ready`` rises after the run starts a volume.
 
-When the run ends, done rises in the ``clk`` domain and crosses to ``tck``. When the armed TAP sees done rise, and ``test_mode`` is low, it copies the fail bits, then samples done again three ``tck`` cycles later. If done is still high, the result is published (done = 1) and run is cleared. If not (a ``rst_n`` cleared it in the meantime), the run is reported aborted and run is cleared. The TAP copies at most once per start. A done that rises while ``test_mode`` is high is not copied, and MBIST_STATUS then stays busy until a new start or ``trst_n``.
+When the run ends, done rises in the ``clk`` domain and crosses to ``tck``. When the armed TAP sees done rise, and ``test_mode`` is low, it copies the fail bits, then samples done again three ``tck`` cycles later. If done is still high, the result is published (done = 1) and run is cleared. If not (a ``rst_n`` cleared it in the meantime), the run is reported aborted and run is cleared. The TAP copies at most once per start. A done that rises while ``test_mode`` is high is not copied, and MBIST_STATUS then stays busy until run is written with 0, ``trst_n``, or a ``rst_n`` with ``test_mode`` low, which restarts the run since run is still 1.
 
-================ =============================================================
+================ =======================================================================
 MBIST_STATUS bit Meaning
-================ =============================================================
+================ =======================================================================
 0                done: the run ended and the fail bits are valid
 1                aborted: a ``clk`` reset cut the result transfer
-2                busy: a run was started and has not been published or aborted
+2                busy: a run was started and has not been published, aborted or stopped
 3 + k            fail bit of macro *k*
-================ =============================================================
+================ =======================================================================
 
-A ``rst_n`` during a run, before done crosses, restarts the run when the reset ends, since run is still 1. A ``rst_n`` that aborts the result transfer may also start a run for the few ``tck`` cycles until the TAP clears run. The block has been reset already, so that run only holds ``ray_in_ready`` low until it stops. ``trst_n``, or writing run = 0, clears run and stops the march, leaving done, aborted and the fail bits at 0.
+A ``rst_n`` during a run, before done crosses, restarts the run when the reset ends, since run is still 1. A ``rst_n`` that aborts the result transfer may also start a run for the few ``tck`` cycles until the TAP clears run. The block has been reset already, so that run only holds ``ray_in_ready`` low until it stops. Writing run = 0 clears run and busy and stops the march. Done, aborted and the fail bits keep their values. ``trst_n`` also stops the march, and clears all of MBIST_STATUS.
 
 ========== ==================================
 Macro *k*  Instance
@@ -338,11 +341,11 @@ SCAN_MODE with bit 0 set asserts ``test_mode``. In ``test_mode`` the ``rst_n`` p
 Revisions
 ---------
 
-Release 1.3 is release 1.2 with ECO 1, a change made in metal alone. The host or the chip's test program tells the two apart by the version field of IDCODE. Everything else in this document holds for both.
+This document describes release 1.2.1, which is release 1.2 with ECO 2, and release 1.3, which adds ECO 1. Both ECOs are made in metal alone. Release 1.2 differs from release 1.2.1 in two rules. Its ``rst_n`` asserts asynchronously, so ``ray_in_ready`` and ``seg_out_valid`` fall as soon as it is asserted, and its swap does not count a first beat sampled in the three edges before the swap takes effect. The host or the chip's test program tells release 1.3 from the others by the version field of IDCODE, and cannot tell release 1.2 from release 1.2.1.
 
 ============== =============== ======= ===============================================================
 Release        IDCODE          Version Bit 31 of volume-complete and volume-skipped records
 ============== =============== ======= ===============================================================
-1.2 and before ``0x1E55_0C3B`` 1       0
+1.2.1 and 1.2  ``0x1E55_0C3B`` 1       0
 1.3            ``0x2E55_0C3B`` 2       lost flag (see Builder records)
 ============== =============== ======= ===============================================================

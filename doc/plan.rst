@@ -152,7 +152,7 @@ Budgets
 -------
 
 - Step loop at SS: 1.176 ns less 35 ps of uncertainty and 5% derate leaves about 1.08 ns a stage before the clock is counted. Launch and capture of a step-loop path share only the clock port, since the register tree and the lanes' gated trees part at the root, so the skew between them and the 5% derate on both latencies come off as well. With skew up to 80 ps and about 35 ps of derate on 0.35 ns latencies, a stage has about 0.97 ns of data path at SS.
-- S4 is the widest macro stage: about 330 ps of macro output (the typical view derated by 1.5) less the 60 ps early macro clock, 150 ps of crossbar and wire, and 260 ps of interval test and setup, about 750 ps with derate. These figures rest on the macros' typical view and are estimates.
+- S4 is the widest macro stage: about 365 ps of macro output (the typical view derated by 1.665, the kit flops' widest ratio of SS to TT with 5% on-chip variation on top) less the 60 ps early macro clock, 150 ps of crossbar and wire, and 260 ps of interval test and setup, about 785 ps with derate. These figures rest on the macros' typical view and are estimates.
 - The return select is the tightest path without a macro. In run 12 it went from ``u_store.source_s4[3]`` to lane 1's ``s5_occupied[7]`` and met setup by 3.0 ps: clock to output 73 ps, the select's fanout and decode (a BUFx3 to 16 loads, a NAND2 to 11 loads with 230 ps of slew, an AND2 and a BUFx3) 500 ps, the occupancy merge (seven cells) 470 ps, setup 31 ps and uncertainty 35 ps. Its capture clock came 65 ps before its launch clock, 30 ps of skew between the two trees and 35 ps of derate. The decode and fanout take half the stage, so if setup fails there after a layout change, the select register is duplicated near each lane's return multiplexers.
 - Pass-through: input register, min-max tree, brick combine, output register, four cycles.
 - Builder: one beat a cycle, so a volume takes 2,097,152 cycles plus the final group writes.
@@ -170,10 +170,17 @@ Verification
 
 The reference model (``model/``) was written from the interface document before the RTL. The top-level testbench was written from the same document by an engineer who did not write the RTL. It checks every port in every cycle where the interface states a value, and every record bit for bit against the model.
 
+Release 1.2.1 bench
+~~~~~~~~~~~~~~~~~~~
+
+ECO 2 changes the bench, the model, the design file and the reset check by the patches in ``eco/eco2/``. The run ``swap_pending`` starts a 31-beat volume in cycle F and lets a swap go in cycle F + k, by its own acceptance (case A) or by the acceptance of a ray-end record held ahead of it by ``seg_out_ready`` (case B). At k = 1 both cases run to the idle limit: the swap waits with ``ray_in_ready`` low, the volume-skipped record (reason 2) is accepted 65,542 cycles after the last beat, and one swap record with bit 0 clear follows. A sweep of k from -2 to 3 in both cases then expects the swap to go on at -2 and to wait from -1 on. The model takes a swap to take effect two cycles after its release, and every run checks that ``ray_in_ready`` is low while the model holds a swap waiting. The bench's reset windows take ``rst_n`` to act from the third edge that samples it low, and ``resets`` asserts it between edges with traffic on both ports.
+
+The reset check (``x_after_reset``) holds a ray-end record with ``seg_out_ready`` low beside a running voxel stream, asserts ``rst_n`` 1 ns after a rising edge of ``clk``, and requires ``ray_in_ready`` and ``seg_out_valid`` to stay high until the second edge that samples it low, to fall there, and never to change more than 100 ps after a rising edge. ``make eco2_checks_cases`` runs it on release 1.2's netlist, where it must fail.
+
 Release 1.3 bench
 ~~~~~~~~~~~~~~~~~
 
-ECO 1 changes the bench and the model by the patches ``eco/tb.patch`` and ``eco/model.patch``, which make applies to a copy of ``tb/`` and ``model/``. The bench expects IDCODE ``0x2E55_0C3B``. Its scoreboard checks the lost flag of every volume-complete and volume-skipped record in every run. A record with the flag clear must be the oldest waiting event of its kind, and one with the flag set must be a later one, so that the events ahead of it were lost. Among equal records a flagged one is taken to be the newest event held before the record entered the port register.
+ECO 1 changes the bench and the model by the patches ``eco/eco1/tb.patch`` and ``eco/eco1/model.patch``, which make applies to a copy of ``tb/`` and ``model/`` after ECO 2's patches. The bench expects IDCODE ``0x2E55_0C3B``. Its scoreboard checks the lost flag of every volume-complete and volume-skipped record in every run. A record with the flag clear must be the oldest waiting event of its kind, and one with the flag set must be a later one, so that the events ahead of it were lost. Among equal records a flagged one is taken to be the newest event held before the record entered the port register.
 
 Three directed runs are added and one is extended. The ECO's design file adds ``+test=lost_skip``, ``+test=lost_accept`` and ``+test=lost_reset`` to the bench's plusargs. The new runs send no rays, so no other record competes for the port register. Each of their events is a volume cut short one brick after it claims a slot, 4,608 beats.
 
@@ -193,10 +200,26 @@ Run             What it shows
 
 The ``throughput`` run grows by one build, about 2.1 million cycles, and each new run takes under half a second.
 
+ECO 2 in metal
+--------------
+
+ECO 2 is made by ``eco/eco2.tcl`` on release 1.2's final database, with the procedures that it shares with ECO 1 in ``eco/eco_lib.tcl``. A swap must count a first beat still in the ingress register or the reducer, and the ``clk`` domain's reset must be asserted at a clock edge. The macro derates change in the constraints alone.
+
+==================================== ======================= =================================================================
+Function                             Spare cells             Inputs
+==================================== ======================= =================================================================
+``~(pending | in flight)``           NOR2, NAND2, OAI22      ``~pending``, ``~fold_first``, ``~first2``, ``~beat_valid``,
+                                                             ``~beat_first``; it replaces ``~pending`` where that enters
+                                                             ``~swap_wait``
+``meta <= ~rst_n``                   INV, group's TIEHI      ``rst_n``; the tie holds both synchronizer flops' set high
+==================================== ======================= =================================================================
+
+Synthesis recoded the volume state, so the script finds ``~swap_wait`` as the one net of ``swap_done``'s cone whose function is ``~(building_any | ~complete_any & pending)`` for one of the volume registers, and requires every gate between the rewired pin and that net to drive nothing else. Before it routes, it compares ``~swap_wait`` and the next state of ``swap_done`` and of the synchronizer's first flop with the patched RTL's, and checks that neither flop can still be set. ``make eco2`` runs it and streams the GDS, and ``make eco2_views``, ``make eco2_checks`` and ``signoff/rhea_ess_eco2.toml`` serve it as ECO 1's do.
+
 ECO 1 in metal
 --------------
 
-ECO 1 is made by ``eco/eco1.tcl`` on release 1.2's final database. We find each net of the change by its function, as values on 2048 random patterns of the registers and inputs of its cone, so the buffers, sizes and pin swaps of repair do not matter. Each function then takes the nearest free spare cells of the spare map, whose tie connections are replaced. No cell is added, moved or resized, and the fill stays in place.
+ECO 1 is made by ``eco/eco1.tcl`` on release 1.2.1's final database, the one that ECO 2 writes. We find each net of the change by its function, as values on 2048 random patterns of the registers and inputs of its cone, so the buffers, sizes and pin swaps of repair do not matter. Each function then takes the nearest free spare cells of the spare map, whose tie connections are replaced. No cell is added, moved or resized, and the fill stays in place.
 
 ================= ============================== ===================================================================
 Function          Spare cells                    Inputs
@@ -213,4 +236,4 @@ IDCODE bit 29     NOR2, INV                      the old D, ``Capture-DR & IDCOD
 
 The reference synthesis puts ``complete_lost`` behind the clock gate of ``evt_complete`` and gives ``skipped_lost`` an enable. A spare flop runs on the free clock, so an inverting mux holds it, and its D is ``evt ? (valid & ~pop) : flag``. The flops store the flag itself, which lets equivalence pair them with the reference's registers, and their QN feeds the hold and the two inverters of the bit 31 term. IDCODE moves its version bit from 28 to 29. Bit 28 now captures 0 (old D and ``~Capture-DR``), and bit 29 captures the IDCODE select that bit 28 captured before.
 
-Before it routes, the script compares the next state of each of the five changed registers with the patched RTL's on the same patterns, and it stops on any difference. It then reroutes the changed nets only and fails on any router marker. ``make eco1`` runs it and streams the GDS, ``make eco1_views`` writes the hand-off views of the ECO's build, and ``make eco1_checks`` plays the project's checks on them, with IDCODE taken from the patched ``tap_ctrl.sv``. The ECO's own sign-off configuration, ``signoff/rhea_ess_eco1.toml``, holds the layout to release 1.2's in its ``[frozen]`` table.
+Before it routes, the script compares the next state of each of the five changed registers with the patched RTL's on the same patterns, and it stops on any difference. It then reroutes the changed nets only and fails on any router marker. ``make eco1`` runs it and streams the GDS, ``make eco1_views`` writes the hand-off views of the ECO's build, and ``make eco1_checks`` plays the project's checks on them, with IDCODE taken from the patched ``tap_ctrl.sv``. The ECO's own sign-off configuration, ``signoff/rhea_ess_eco1.toml``, holds the layout to release 1.2.1's in its ``[frozen]`` table.

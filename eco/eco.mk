@@ -1,81 +1,105 @@
-# ECO 1 SOURCES
-# rtl/ and tb/ stay frozen. The ECO's patches apply, in name order and from the repository root, to a copy of
-# the sources in ECO1_BUILD, and any hunk that does not apply exactly stops the target.
-ECO1_BUILD := $(patsubst %/,%,$(dir $(FLOW_BUILD)))/eco1
-ECO1_ROOT := $(abspath $(ECO1_BUILD))
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO1_COPIED := rtl tb model design.json
-ECO1_RTL := $(patsubst $(PROJECT_ROOT)/rtl/%,$(ECO1_ROOT)/rtl/%,$(RTL))
+# METAL ECOS
+# rtl/, tb/, model/, constraints/ and the own benches stay as release 1.2 has them, so that make rebuilds its database.
+# An ECO applies its patches, in the order listed and from the repository root, to a copy of the sources in
+# build/NAME, and any hunk that does not apply exactly stops the target. Its script then rewires spare cells of the
+# final database of the build that it follows.
+#
+# ECO 2 (release 1.2.1) follows release 1.2: a swap sees a first beat still in the voxel pipeline, the clk domain's
+# reset is asserted at a clock edge, and the macro derates carry on-chip variation.
+# ECO 1 (release 1.3) follows ECO 2 and carries its patches: the lost flag of volume records and IDCODE version 2.
+ECO_COPIED := rtl tb model constraints scripts design.json
+ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
+ECO1_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard eco/eco1/*.patch))
+ECO2_BASE ?= $(FLOW_BUILD)
+ECO2_BASE_KEY := $(FINAL_KEY)
+ECO2_BASE_STAMP = $(ECO2_BASE)/keys/final-$(FINAL_KEY)
+ECO2_HOLD_LOGS = $(ECO2_BASE)/logs/4_cts.log $(ECO2_BASE)/logs/5_route.log $(ECO2_BASE)/logs/6_eco.log
 
-ECO1_SOURCES_KEY := $(call hash,$(shell find $(ECO1_COPIED) -type f | sort) $(ECO1_PATCHES))
-# Synthesis reads only the RTL, so only the patches that touch rtl/ join its key.
-ECO1_RTL_PATCHES := $(shell grep -l '^+++ b/rtl/' $(ECO1_PATCHES) /dev/null)
-ECO1_SYNTH_KEY := $(firstword $(shell echo '$(SYNTH_KEY) $(call hash,/dev/null $(ECO1_RTL_PATCHES))' | sha256sum))
+# $(call eco_rules,NAME,name) defines the sources, reference netlist, layout, views and checks of one ECO from
+# NAME_PATCHES, NAME_BASE, NAME_BASE_KEY, NAME_BASE_STAMP and NAME_HOLD_LOGS. The script is eco/name.tcl.
+define eco_rules
+$(1)_BUILD := $$(patsubst %/,%,$$(dir $$(FLOW_BUILD)))/$(2)
+$(1)_ROOT := $$(abspath $$($(1)_BUILD))
+$(1)_RTL := $$(patsubst $$(PROJECT_ROOT)/rtl/%,$$($(1)_ROOT)/rtl/%,$$(RTL))
+$(1)_SOURCES_KEY := $$(call hash,$$(shell find $$(ECO_COPIED) -type f | sort) $$($(1)_PATCHES))
+$(1)_RTL_PATCHES := $$(shell grep -l '^+++ b/rtl/' $$($(1)_PATCHES) /dev/null)
+$(1)_SYNTH_KEY := $$(firstword $$(shell echo '$$(SYNTH_KEY) $$(call hash,/dev/null $$($(1)_RTL_PATCHES))' | sha256sum))
+$(1)_LAYOUT_PATCHES := $$(shell grep -l '^+++ b/\(rtl\|constraints\)/' $$($(1)_PATCHES) /dev/null)
+$(1)_KEY := $$(firstword $$(shell echo $$($(1)_BASE_KEY) $$(call hash,/dev/null eco/$(2).tcl flow/reroute.tcl \
+  flow/route_check.tcl $$($(1)_LAYOUT_PATCHES)) | sha256sum))
+$(1)_SOURCES_STAMP := $$($(1)_BUILD)/keys/sources-$$($(1)_SOURCES_KEY)
+$(1)_SYNTH_STAMP := $$($(1)_BUILD)/keys/synth-$$($(1)_SYNTH_KEY)
+$(1)_STAMP := $$($(1)_BUILD)/keys/eco-$$($(1)_KEY)
 
-eco1_stamp = $(ECO1_BUILD)/keys/$(1)-$(2)
+.PHONY: $(2)_sources $(2)_synth $(2) $(2)_views $(2)_checks
 
-.PHONY: eco1_sources eco1_synth
-
-eco1_sources: $(call eco1_stamp,sources,$(ECO1_SOURCES_KEY))
-eco1_synth: $(call eco1_stamp,synth,$(ECO1_SYNTH_KEY))
+$(2)_sources: $$($(1)_SOURCES_STAMP)
+$(2)_synth: $$($(1)_SYNTH_STAMP)
+$(2): $$($(1)_STAMP)
 
 # Sign-off reads every path of a design file from the repository root, so the copy's design file names the copy.
-$(call eco1_stamp,sources,$(ECO1_SOURCES_KEY)):
-	rm -rf $(addprefix $(ECO1_BUILD)/,$(ECO1_COPIED)) $(ECO1_BUILD)/keys/sources-*
-	mkdir -p $(ECO1_BUILD)/keys
-	cp -r $(ECO1_COPIED) $(ECO1_BUILD)/
-	for patch in $(ECO1_PATCHES); do \
-	  patch -d $(ECO1_BUILD) -p1 -f --fuzz=0 --no-backup-if-mismatch -r - -i $(CURDIR)/$$patch || exit 1; \
+$$($(1)_SOURCES_STAMP):
+	rm -rf $$(addprefix $$($(1)_BUILD)/,$$(ECO_COPIED)) $$($(1)_BUILD)/keys/sources-*
+	mkdir -p $$($(1)_BUILD)/keys
+	cp -r $$(ECO_COPIED) $$($(1)_BUILD)/
+	for patch in $$($(1)_PATCHES); do \
+	  patch -d $$($(1)_BUILD) -p1 -f --fuzz=0 --no-backup-if-mismatch -r - -i $$(CURDIR)/$$$$patch || exit 1; \
 	done
-	python3 scripts/rebase_design.py $(ECO1_BUILD) $(ECO1_COPIED)
-	touch $@
+	python3 scripts/rebase_design.py $$($(1)_BUILD) $$(ECO_COPIED)
+	touch $$@
 
-# ECO 1 REFERENCE NETLIST
-# The patched RTL through the base's synthesis settings, for equivalence against the ECO's netlist. The copy is an
-# order-only prerequisite, so a new bench or model patch copies the sources again but does not synthesise again.
-$(call eco1_stamp,synth,$(ECO1_SYNTH_KEY)): | $(call eco1_stamp,sources,$(ECO1_SOURCES_KEY))
-	rm -rf $(ECO1_BUILD)/synth $(ECO1_BUILD)/keys/synth-*
-	mkdir -p $(ECO1_BUILD)/logs
-	$(ORFS_MAKE) DONT_USE_CELLS='$(DONT_USE_CELLS)' NUM_CORES=$(NUM_CORES) VERILOG_FILES='$(ECO1_RTL)' \
-	  WORK_HOME=$(ECO1_ROOT)/orfs RESULTS_DIR=$(ECO1_ROOT)/synth \
-	  LOG_DIR=$(ECO1_ROOT)/logs REPORTS_DIR=$(ECO1_ROOT)/reports \
-	  $(ECO1_ROOT)/synth/1_2_yosys.v
-	cp $(ECO1_BUILD)/synth/1_2_yosys.v $(ECO1_BUILD)/synth/1_synth.v
-	touch $@
+# The patched RTL through the base's synthesis settings is the reference for equivalence. The copy is an order-only
+# prerequisite, so a new bench or model patch copies the sources again but does not synthesise again.
+$$($(1)_SYNTH_STAMP): | $$($(1)_SOURCES_STAMP)
+	rm -rf $$($(1)_BUILD)/synth $$($(1)_BUILD)/keys/synth-*
+	mkdir -p $$($(1)_BUILD)/logs
+	$$(ORFS_MAKE) DONT_USE_CELLS='$$(DONT_USE_CELLS)' NUM_CORES=$$(NUM_CORES) VERILOG_FILES='$$($(1)_RTL)' \
+	  WORK_HOME=$$($(1)_ROOT)/orfs RESULTS_DIR=$$($(1)_ROOT)/synth \
+	  LOG_DIR=$$($(1)_ROOT)/logs REPORTS_DIR=$$($(1)_ROOT)/reports \
+	  $$($(1)_ROOT)/synth/1_2_yosys.v
+	cp $$($(1)_BUILD)/synth/1_2_yosys.v $$($(1)_BUILD)/synth/1_synth.v
+	touch $$@
 
-# ECO 1 STAGE
-# The script rewires spare cells of release 1.2's final database and writes the ECO's database, netlist, scan chain
-# report and SPEF in ECO1_BUILD/final, where the stream puts the GDS. The router's checker then reads the whole block,
-# and any marker between nets stops the target; the ECO moves no cell, so there is no repair round with new fill. Release 1.2's build is ECO1_BASE, which the
-# runs below on the ECO's build pass on, so that they find its final stage as it is.
-ECO1_BASE ?= $(FLOW_BUILD)
-ECO1_BASE_STAMP := $(ECO1_BASE)/keys/final-$(FINAL_KEY)
-ECO1_KEY := $(firstword $(shell echo $(FINAL_KEY) $(call hash,eco/eco1.tcl flow/route_check.tcl) | sha256sum))
+# The script writes the ECO's database, netlist, scan chain report, spare map and SPEF in build/name/final, where
+# the stream puts the GDS. The router's checker then reads the whole block, and any marker between nets stops the
+# target. The ECO moves no cell, so there is no repair round with new fill.
+$$($(1)_STAMP): $$($(1)_BASE_STAMP) | $$($(1)_SOURCES_STAMP)
+	rm -rf $$($(1)_BUILD)/final $$($(1)_BUILD)/keys/eco-*
+	mkdir -p $$($(1)_BUILD)/keys $$($(1)_BUILD)/logs $$($(1)_BUILD)/reports
+	FLOW_BUILD=$$($(1)_BASE) ECO_BUILD=$$($(1)_BUILD) $$(OPENROAD) eco/$(2).tcl 2>&1 | tee $$($(1)_BUILD)/logs/6_$(2).log
+	CHECK_ROUTE_DB=$$($(1)_BUILD)/final/6_final.odb CHECK_ROUTE_REPORT=$$($(1)_BUILD)/reports/$(2)_check.rpt \
+	  $$(OPENROAD) flow/route_check.tcl 2>&1 | tee $$($(1)_BUILD)/logs/6_$(2)_check.log
+	grep -q '^Route check between nets: 0$$$$' $$($(1)_BUILD)/logs/6_$(2)_check.log
+	$$(call stream_gds,$$($(1)_ROOT))
+	touch $$@
 
-.PHONY: eco1 eco1_views eco1_checks
+# The base's rules, run on the ECO's build with its own constraints, benches and TAP. The ECO adds no buffer, so the
+# hold buffer check reads the logs of the stages of release 1.2 that repaired hold.
+$(2)_views: $$($(1)_STAMP) | $$($(1)_SOURCES_STAMP)
+	$$(MAKE) --no-print-directory views FLOW_BUILD=$$($(1)_BUILD) $(1)_BASE=$$($(1)_BASE) \
+	  VIEWS_SOURCE=$$($(1)_STAMP) TAP_RTL=$$($(1)_BUILD)/rtl/tap_ctrl.sv CONSTRAINTS=$$($(1)_BUILD)/constraints
 
-eco1: $(call eco1_stamp,eco,$(ECO1_KEY))
+$(2)_checks: $(2)_views
+	$$(MAKE) --no-print-directory checks FLOW_BUILD=$$($(1)_BUILD) $(1)_BASE=$$($(1)_BASE) \
+	  CHECK_OUT=$$($(1)_BUILD)/checks CHECK_TAP_RTL=$$($(1)_BUILD)/rtl/tap_ctrl.sv \
+	  CHECK_HOLD_LOGS='$$($(1)_HOLD_LOGS)' CHECK_BENCHES=$$($(1)_BUILD)/scripts CONSTRAINTS=$$($(1)_BUILD)/constraints
+endef
 
-$(call eco1_stamp,eco,$(ECO1_KEY)): $(ECO1_BASE_STAMP)
-	rm -rf $(ECO1_BUILD)/final $(ECO1_BUILD)/keys/eco-*
-	mkdir -p $(ECO1_BUILD)/keys $(ECO1_BUILD)/logs
-	FLOW_BUILD=$(ECO1_BASE) ECO1_BUILD=$(ECO1_BUILD) $(OPENROAD) eco/eco1.tcl 2>&1 | tee $(ECO1_BUILD)/logs/6_eco1.log
-	CHECK_ROUTE_DB=$(ECO1_BUILD)/final/6_final.odb CHECK_ROUTE_REPORT=$(ECO1_BUILD)/reports/eco1_check.rpt \
-	  $(OPENROAD) flow/route_check.tcl 2>&1 | tee $(ECO1_BUILD)/logs/6_eco1_check.log
-	grep -q '^Route check between nets: 0$$' $(ECO1_BUILD)/logs/6_eco1_check.log
-	$(call stream_gds,$(ECO1_ROOT))
-	touch $@
+$(eval $(call eco_rules,ECO2,eco2))
 
-# ECO 1 HAND-OFF VIEWS AND CHECKS
-# The base's rules, run on the ECO's build. The MBIST protocol and the reset check take IDCODE from the patched TAP.
-# The ECO adds no buffer, so the hold buffer check reads the logs of the stages of release 1.2 that repaired hold.
-ECO1_TAP_RTL := $(ECO1_BUILD)/rtl/tap_ctrl.sv
-ECO1_HOLD_LOGS := $(ECO1_BASE)/logs/4_cts.log $(ECO1_BASE)/logs/5_route.log $(ECO1_BASE)/logs/6_eco.log
+ECO1_BASE ?= $(ECO2_BUILD)
+ECO1_BASE_KEY := $(ECO2_KEY)
+ECO1_BASE_STAMP = $(ECO1_BASE)/keys/eco-$(ECO2_KEY)
+ECO1_HOLD_LOGS = $(ECO2_HOLD_LOGS)
+$(eval $(call eco_rules,ECO1,eco1))
 
-eco1_views: $(call eco1_stamp,eco,$(ECO1_KEY)) | $(call eco1_stamp,sources,$(ECO1_SOURCES_KEY))
-	$(MAKE) --no-print-directory views FLOW_BUILD=$(ECO1_BUILD) ECO1_BASE=$(ECO1_BASE) \
-	  VIEWS_SOURCE=$(call eco1_stamp,eco,$(ECO1_KEY)) TAP_RTL=$(ECO1_TAP_RTL)
-
-eco1_checks: eco1_views
-	$(MAKE) --no-print-directory checks FLOW_BUILD=$(ECO1_BUILD) ECO1_BASE=$(ECO1_BASE) CHECK_OUT=$(ECO1_BUILD)/checks \
-	  CHECK_TAP_RTL=$(ECO1_TAP_RTL) CHECK_HOLD_LOGS='$(ECO1_HOLD_LOGS)'
+# ECO 2'S RESET CHECK ON RELEASE 1.2
+# The patched reset check must fail on release 1.2's netlist, whose rst_n drops ray_in_ready and seg_out_valid
+# between clock edges.
+.PHONY: eco2_checks_cases
+eco2_checks_cases: $(ECO2_SOURCES_STAMP) $(ECO2_BASE_STAMP) $(CELL_MODELS)
+	mkdir -p $(ECO2_BUILD)/checks_cases
+	! $(MAKE) --no-print-directory x_after_reset CHECK_OUT=$(ECO2_BUILD)/checks_cases CHECK_BENCHES=$(ECO2_BUILD)/scripts \
+	  CHECK_NETLIST=$(ECO2_BASE)/final/6_final.v CHECK_TAP_RTL=$(ECO2_BUILD)/rtl/tap_ctrl.sv
+	grep -q 'changed away from a clk edge' $(ECO2_BUILD)/checks_cases/x_after_reset.log
+	@echo "x_after_reset: failed as expected on release 1.2's netlist"

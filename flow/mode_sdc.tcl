@@ -13,7 +13,7 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
 read_db $build/final/6_final.odb
 read_spef $build/final/6_final.spef
 set ::clock_tree_built 1
-read_sdc constraints/$::env(VIEW_MODE).sdc
+read_sdc $::env(CONSTRAINTS)/$::env(VIEW_MODE).sdc
 set_propagated_clock [all_clocks]
 set sdc_file $build/final/rhea_ess_$::env(VIEW_MODE).sdc
 write_sdc $sdc_file

@@ -25,7 +25,7 @@ set ::clock_tree_built 1
 # and set_drive does not remove a driving cell. The chip times its own drivers into the model's pins.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc constraints/func.sdc
+read_sdc $::env(CONSTRAINTS)/func.sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]

@@ -39,8 +39,10 @@ $(CELL_MODELS): $(wildcard $(KIT_CELLS)/asap7sc7p5t_*.v)
 	    $(KIT_CELLS)/asap7sc7p5t_*.v $(KIT_CELLS)/empty.v; \
 	done > $@
 
-# $(call compile,OUTPUT,TESTBENCH,OPTIONS) builds a testbench on the netlist under test.
-compile = iverilog -g2012 -I scripts $(3) -s $(2) -o $(1) $(MACRO_MODELS) scripts/$(2).sv $(CELL_MODELS) \
+# $(call compile,OUTPUT,TESTBENCH,OPTIONS) builds a testbench on the netlist under test. An ECO's build names the
+# patched copy of the benches.
+CHECK_BENCHES ?= scripts
+compile = iverilog -g2012 -I $(CHECK_BENCHES) $(3) -s $(2) -o $(1) $(MACRO_MODELS) $(CHECK_BENCHES)/$(2).sv $(CELL_MODELS) \
   $(CHECK_NETLIST) > $(1).log 2>&1 || { cat $(1).log; false; }
 
 # NETLIST OF A FLOW DATABASE

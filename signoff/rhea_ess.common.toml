@@ -16,19 +16,19 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["$constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["$constraints/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/capture.sdc"]
+sdc = ["$constraints/capture.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/mbist.sdc"]
+sdc = ["$constraints/mbist.sdc"]
 
 # PORTS THAT THE LIMITS LEAVE OPEN
 # Clocks and resets have no budget, only the driver of every input.
@@ -153,12 +153,6 @@ scheme = "qualified"
 from = ["u_mbist.mbist_fail"]
 to = ["u_tap.status_fail"]
 reason = "the fail bits hold still while MBIST done is high, and the TAP copies them when its synchronized done rises"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func", "mbist"]
-reason = "rst_n asserts asynchronously and is released through reset_sync"
 
 [[crossing]]
 scheme = "other"

@@ -1,10 +1,12 @@
 include = ["signoff/rhea_ess.limits.toml", "signoff/rhea_ess.common.toml"]
+name = "rhea_ess"
 design = "$eco/design.json"
 
-# Release 1.2's build folder and the ECO's, which make passes as -D build=FOLDER -D eco=FOLDER.
+# The build that ECO 1 follows (ECO 2's) and the ECO's own, which make passes as -D build=FOLDER -D eco=FOLDER.
 [vars]
-build = "build/flow"
+build = "build/eco2"
 eco = "build/eco1"
+constraints = "$eco/constraints"
 
 # The patched RTL's synthesis is the reference for equivalence.
 [files]
@@ -17,7 +19,7 @@ gds = "$eco/final/6_final.gds"
 start = "$build/final/6_final.odb"
 keep = ["ports", "pins", "outline", "base_layers", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
-reason = """ECO 1 rewires spare cells of release 1.2 in M1 to M7 and changes nothing else, so the ports, pins, outline, \
+reason = """ECO 1 rewires spare cells of release 1.2.1 in M1 to M7 and changes nothing else, so the ports, pins, outline, \
 cells, fill and clock tree stay as they were. M8, M9, V7 and V8 carry only the grid. V5 and V6 also carry the signal \
 vias of any net rerouted above M4, so their supply shapes are held by the grid and IR checks instead."""
 
@@ -39,3 +41,9 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "rst_n reaches the clk domain through the two flops of reset_sync, on its assertion as on its release"

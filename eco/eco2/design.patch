@@ -1,4 +1,3 @@
-diff --git a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -36,7 +36,7 @@
@@ -6,7 +5,7 @@ diff --git a/design.json b/design.json
      "seconds": 40,
      "timescale": "1ns/1ps",
 -    "plusargs": ["+test=workload", "+test=throughput", "+test=mbist", "+test=mbist_fault", "+test=mbist_close", "+test=resets", "+test=tap"]
-+    "plusargs": ["+test=workload", "+test=throughput", "+test=mbist", "+test=mbist_fault", "+test=mbist_close", "+test=resets", "+test=tap", "+test=lost_skip", "+test=lost_accept", "+test=lost_reset"]
++    "plusargs": ["+test=workload", "+test=throughput", "+test=mbist", "+test=mbist_fault", "+test=mbist_close", "+test=resets", "+test=tap", "+test=swap_pending"]
    },
    "spec": "doc/interface.rst",
    "model": "model/rhea_model_pkg.sv",
