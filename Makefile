@@ -233,7 +233,7 @@ clean_flow:
 # verdict, and the target fails if any does.
 SIGNOFF_JOBS := 14
 
-.PHONY: release_signoff eco2_signoff signoff_record
+.PHONY: release_signoff eco2_signoff signoff_record eco2_signoff_record
 signoff: clean_flow
 	status=0; \
 	$(MAKE) release_signoff || status=1; \
@@ -249,15 +249,21 @@ release_signoff: views
 
 eco2_signoff: eco2_synth eco2_views
 	status=0; \
-	signoff run signoff/rhea_ess_eco2.toml -D build=$(FLOW_BUILD) -D eco=$(ECO2_BUILD) --out $(ECO2_BUILD)/signoff \
+	signoff run signoff/rhea_ess_eco2.toml -D build=$(ECO2_BASE) -D eco=$(ECO2_BUILD) --out $(ECO2_BUILD)/signoff \
 	  --release -j $(SIGNOFF_JOBS) || status=$$?; \
 	$(MAKE) eco2_checks || status=1; \
 	$(MAKE) eco2_checks_cases || status=1; \
 	exit $$status
 
-# A full sign-off run on the build as it stands, which writes its figures to runs/signoff.csv.
+# A sign-off run on the build as it stands, which writes its figures to runs/signoff.csv. RECORD_ONLY=CHECKS renews
+# only those checks' figures.
 signoff_record:
-	signoff run signoff/rhea_ess.toml -D build=$(FLOW_BUILD) --out $(FLOW_BUILD)/signoff_record --record -j $(SIGNOFF_JOBS)
+	signoff run signoff/rhea_ess.toml -D build=$(FLOW_BUILD) --out $(FLOW_BUILD)/signoff_record --record \
+	  $(if $(RECORD_ONLY),--only $(RECORD_ONLY)) -j $(SIGNOFF_JOBS)
+
+eco2_signoff_record:
+	signoff run signoff/rhea_ess_eco2.toml -D build=$(ECO2_BASE) -D eco=$(ECO2_BUILD) --out $(ECO2_BUILD)/signoff_record \
+	  --record $(if $(RECORD_ONLY),--only $(RECORD_ONLY)) -j $(SIGNOFF_JOBS)
 
 # FLOORPLAN CHECK
 check_floorplan: place
@@ -276,15 +282,16 @@ check_floorplan_cases: place
 	grep -q '^FAIL spares/supplies' $(FLOW_BUILD)/tests/spares_open_group.log
 
 # CONTINUOUS INTEGRATION
-# The README's test command: the bench, mutants and coverage on RTL, the flow through placement, the early sign-off
-# on the placed database and the floorplan check with its bad cases and the chain check.
+# The README's test command: the bench, mutants and coverage on RTL and on ECO 2's patched copy, the mutant proofs on
+# both, the flow through placement, the early sign-off on the placed database and the floorplan check with its bad
+# cases and the chain check.
 CI_BUILD := build/ci
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci_function ci_eco2_function ci_early ci_scan_chains
 
-ci: ci_function ci_eco2_function mutant_proofs place ci_early check_floorplan check_floorplan_cases ci_scan_chains \
-  route_check_cases
+ci: ci_function ci_eco2_function mutant_proofs eco2_mutant_proofs place ci_early check_floorplan check_floorplan_cases \
+  ci_scan_chains route_check_cases
 
 # The route check's reading of a marker report: a report with markers within one net only passes, one with a marker
 # between nets or one that cannot be read fails.

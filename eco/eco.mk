@@ -7,7 +7,7 @@
 # ECO 2 (release 1.2.1) follows release 1.2: a swap sees a first beat still in the voxel pipeline, the clk domain's
 # reset is asserted at a clock edge, and the macro derates carry on-chip variation.
 # ECO 1 (release 1.3) follows ECO 2 and carries its patches: the lost flag of volume records and IDCODE version 2.
-ECO_COPIED := rtl tb model constraints scripts design.json
+ECO_COPIED := rtl tb model constraints scripts tests design.json
 ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
 ECO1_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard eco/eco1/*.patch))
 ECO2_BASE ?= $(FLOW_BUILD)
@@ -103,3 +103,17 @@ eco2_checks_cases: $(ECO2_SOURCES_STAMP) $(ECO2_BASE_STAMP) $(CELL_MODELS)
 	  CHECK_NETLIST=$(ECO2_BASE)/final/6_final.v CHECK_TAP_RTL=$(ECO2_BUILD)/rtl/tap_ctrl.sv
 	grep -q 'changed away from a clk edge' $(ECO2_BUILD)/checks_cases/x_after_reset.log
 	@echo "x_after_reset: failed as expected on release 1.2's netlist"
+
+# ECO 2'S MUTANT PROOFS
+# The survivors of ECO 2's draw are release 1.2's mutants of the gate's test pin, the queue shift and newest, so the
+# same proofs and cases run on the patched copy, whose builder miter drives first_ahead as the top level does. A swap
+# that ignores first_ahead must fail the builder proof.
+.PHONY: eco2_mutant_proofs
+eco2_mutant_proofs: PROOF_ROOT := $(ECO2_BUILD)
+eco2_mutant_proofs: PROOFS_BUILD := $(PROOFS_BUILD)/eco2
+eco2_mutant_proofs: $(ECO2_SOURCES_STAMP)
+	$(MAKE) --no-print-directory gate_test_pin queue_shift_tail newest_complete mutant_proofs_cases \
+	  PROOF_ROOT=$(PROOF_ROOT) PROOFS_BUILD=$(PROOFS_BUILD)
+	! ( $(call builder_proof,swap_without_first_ahead,$(PROOF_CASES)/proof_swap_without_first_ahead.sed) )
+	grep -q 'DONE (FAIL' $(PROOFS_BUILD)/swap_without_first_ahead/sby.log
+	@echo "swap_without_first_ahead: failed as expected ($$(grep -o 'failed assertion .*' $(PROOFS_BUILD)/swap_without_first_ahead/sby.log | tail -1))"

@@ -1,5 +1,2 @@
 s/always_ff @(posedge gclk) begin/always_ff @(posedge clk) if (gclk) begin/
-/^endmodule$/{
-r tests/cases/proofs/lane_view.sv
-d
-}
+/^endmodule$/d

@@ -1,8 +1,10 @@
 set work $::env(PROOF_WORK)
+set rtl $::env(PROOF_ROOT)/rtl
+set proofs $::env(PROOF_ROOT)/tests/cases/proofs
 
 # DESIGNS
-yosys read_slang --no-implicit-memories --top trav_lane --top trav_lane_mutant rtl/rhea_pkg.sv \
-  tests/cases/proofs/clock_enable.sv tests/cases/proofs/regfile_box.sv rtl/rf_128x64.sv rtl/child_test.sv \
+yosys read_slang --no-implicit-memories --top trav_lane --top trav_lane_mutant $rtl/rhea_pkg.sv \
+  $proofs/clock_enable.sv $proofs/regfile_box.sv $rtl/rf_128x64.sv $rtl/child_test.sv \
   $work/trav_lane.sv $work/trav_lane_mutant.sv
 yosys proc
 yosys flatten -nocleanup
