@@ -27,11 +27,11 @@ set in_flight [expr {[state_of $fold_first] | [state_of $first_stage2] | ([state
 # Synthesis recoded the volume state, so pending is found as the volume register that makes some net of swap_done's
 # cone equal to ~swap_wait = ~(building_any | ~complete_any & pending).
 set swap_cone [cone [d_net $swap_done]]
-set volume_registers [lmap stem [dict keys $registers] {expr {[string match u_builder.volume* $stem] ? $stem : [continue]}}]
+set volume_registers [lmap name [dict keys $registers] {expr {[string match u_builder.volume* $name] ? $name : [continue]}}]
 set found {}
-foreach stem $volume_registers {
+foreach volume_stem $volume_registers {
   foreach polarity {1 0} {
-    set pending [state_of [register $stem]]
+    set pending [state_of [register $volume_stem]]
     if {!$polarity} {
       set pending [expr {~$pending & $mask}]
     }

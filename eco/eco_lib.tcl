@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set final $eco/final
 set reports $eco/reports
-set stem [string map {" " ""} [string tolower $eco_label]]
+set eco_stem [string map {" " ""} [string tolower $eco_label]]
 file mkdir $final $reports $eco/logs
 
 # SLACK OF THE BASE
@@ -398,7 +398,7 @@ proc output_of {inst pin name} {
 # (flow/reroute.tcl), and a net that DRT-1231 names is routed with them. The route ends at the router's own count, or
 # with its twenty-first pass, and the full check after the ECO judges the whole block.
 proc finish_eco {} {
-  global block dbu spares used held changed cells eco final reports build before eco_label stem platform
+  global block dbu spares used held changed cells eco final reports build before eco_label eco_stem platform
   foreach inst $held {
     $inst setDoNotTouch 1
   }
@@ -412,8 +412,8 @@ proc finish_eco {} {
   global_route -end_incremental
   source [file join $::eco_scripts .. flow reroute.tcl]
   set_thread_count $::env(NUM_CORES)
-  reroute changed $eco/logs/${stem}_route $reports/${stem}_drc.rpt 20
-  set markers [marker_count $reports/${stem}_drc.rpt]
+  reroute changed $eco/logs/${eco_stem}_route $reports/${eco_stem}_drc.rpt 20
+  set markers [marker_count $reports/${eco_stem}_drc.rpt]
   set marker_line "Router count after ${eco_label}'s route: $markers markers"
   puts $marker_line
 
@@ -464,14 +464,14 @@ proc finish_eco {} {
   set after [slack_line "After $eco_label"]
   puts $before
   puts $after
-  set new_pins [get_pins -of_objects [get_nets ${stem}_*]]
-  report_checks -path_delay max -corner slow -through $new_pins -format full_clock_expanded > $reports/${stem}_setup.rpt
-  report_checks -path_delay min -corner fast -through $new_pins -format full_clock_expanded > $reports/${stem}_hold.rpt
+  set new_pins [get_pins -of_objects [get_nets ${eco_stem}_*]]
+  report_checks -path_delay max -corner slow -through $new_pins -format full_clock_expanded > $reports/${eco_stem}_setup.rpt
+  report_checks -path_delay min -corner fast -through $new_pins -format full_clock_expanded > $reports/${eco_stem}_hold.rpt
   report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
-    > $reports/${stem}_worst_setup.rpt
+    > $reports/${eco_stem}_worst_setup.rpt
   report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded \
-    > $reports/${stem}_worst_hold.rpt
-  set out [open $reports/${stem}.rpt w]
+    > $reports/${eco_stem}_worst_hold.rpt
+  set out [open $reports/${eco_stem}.rpt w]
   puts $out $before
   puts $out $after
   puts $out "Nets rerouted: [dict size $changed]"
