@@ -77,18 +77,20 @@ $(call stamp,cts,$(CTS_KEY)): $(call stamp,place,$(PLACE_KEY))
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/4_cts.log
 	touch $@
 
-# $(call route_clean,DATABASE,STEM) checks the whole of a routed database for router markers, and routes the nets
-# that the markers between nets name again, in up to three rounds, each of which holds out the places of every
-# earlier round's markers (flow/route_repair.tcl). A database with such markers left stops the flow; markers within
-# one net are counted in the check's log (flow/reroute.tcl).
+# $(call route_clean,DATABASE,STEM[,BUILD,REPAIR]) checks the whole of a routed database for router markers, and
+# routes the nets that the markers between nets name again, in up to three rounds, each of which holds out the places
+# of every earlier round's markers (flow/route_repair.tcl). A database with such markers left stops the flow; markers
+# within one net are counted in the check's log (flow/reroute.tcl). Reports and logs go to BUILD (by default
+# FLOW_BUILD), and REPAIR=eco/eco_repair.tcl keeps every cell and filler of a metal ECO.
 route_clean = earlier=; for round in 0 1 2 3; do \
-	  report=$(FLOW_BUILD)/reports/$(2)_check_$$round.rpt; \
+	  report=$(or $(3),$(FLOW_BUILD))/reports/$(2)_check_$$round.rpt; \
 	  CHECK_ROUTE_DB=$(1) CHECK_ROUTE_REPORT=$$report \
-	    $(OPENROAD) flow/route_check.tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(2)_check_$$round.log; \
-	  grep -q '^Route check between nets: 0$$' $(FLOW_BUILD)/logs/$(2)_check_$$round.log && exit 0; \
+	    $(OPENROAD) flow/route_check.tcl 2>&1 | tee $(or $(3),$(FLOW_BUILD))/logs/$(2)_check_$$round.log; \
+	  grep -q '^Route check between nets: 0$$' $(or $(3),$(FLOW_BUILD))/logs/$(2)_check_$$round.log && exit 0; \
 	  test $$round -lt 3 || { echo "$(2): router markers between nets left after three repairs"; exit 1; }; \
-	  REPAIR_DB=$(1) ROUTE_MARKERS=$$report REPAIR_EARLIER="$$earlier" REPAIR_STEM=$(2)_repair_$$round \
-	    $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(2)_repair_$$round.log || exit 1; \
+	  FLOW_BUILD=$(or $(3),$(FLOW_BUILD)) REPAIR_DB=$(1) ROUTE_MARKERS=$$report \
+	    REPAIR_EARLIER="$$earlier" REPAIR_STEM=$(2)_repair_$$round \
+	    $(OPENROAD) $(or $(4),flow/route_repair.tcl) 2>&1 | tee $(or $(3),$(FLOW_BUILD))/logs/$(2)_repair_$$round.log || exit 1; \
 	  earlier="$$earlier $$report"; \
 	done
 
@@ -253,6 +255,7 @@ eco2_signoff: eco2_synth eco2_views
 	  --release -j $(SIGNOFF_JOBS) || status=$$?; \
 	$(MAKE) eco2_checks || status=1; \
 	$(MAKE) eco2_checks_cases || status=1; \
+	$(MAKE) eco_repair_cases || status=1; \
 	exit $$status
 
 # A sign-off run on the build as it stands, which writes its figures to runs/signoff.csv. RECORD_ONLY=CHECKS renews

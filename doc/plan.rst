@@ -83,7 +83,7 @@ capture    1             0           off     1.176 ns
 mbist      0             0           running 1.176 ns
 ========== ============= =========== ======= ==================
 
-``rst_n`` asserts asynchronously and is released through ``reset_sync``. Every other ``clk`` flop has a synchronous reset, so every one of them can be a scan flop (the kit has no scan flop with an asynchronous reset). In ``test_mode`` the ``rst_n`` pin drives the reset net directly. The TAP drives ``test_mode`` and the MBIST run bit into ``clk`` through ``sync_2ff``, and MBIST done returns through ``sync_2ff``. The fail bits are held stable while done is high and are copied on its synchronized rise. Every crossing and asynchronous input is bounded to one ``clk`` period.
+Outside ``test_mode``, ``rst_n`` reaches the ``clk`` domain through the two flops of ``reset_sync``, on assertion as on release. Every other ``clk`` flop has a synchronous reset, so every one of them can be a scan flop (the kit has no scan flop with an asynchronous reset). In ``test_mode`` the ``rst_n`` pin drives the reset net directly. The TAP drives ``test_mode`` and the MBIST run bit into ``clk`` through ``sync_2ff``, and MBIST done returns through ``sync_2ff``. The fail bits are held stable while done is high and are copied on its synchronized rise. Every crossing and asynchronous input is bounded to one ``clk`` period.
 
 Test
 ----
@@ -216,6 +216,8 @@ Function                             Spare cells             Inputs
 
 Synthesis recoded the volume state, so the script finds ``~swap_wait`` as the one net of ``swap_done``'s cone whose function is ``~(building_any | ~complete_any & pending)`` for one of the volume registers, and requires every gate between the rewired pin and that net to drive nothing else. Before it routes, it compares ``~swap_wait`` and the next state of ``swap_done`` and of the synchronizer's first flop with the patched RTL's, and checks that neither flop can still be set. ``make eco2`` runs it and streams the GDS, and ``make eco2_views``, ``make eco2_checks`` and ``signoff/rhea_ess_eco2.toml`` serve it as ECO 1's do.
 
+Every ECO routes its changed nets alone, with every other wire held, under a rule of three spacings on M4 to M7, where their long runs lie, so that no new wire runs on the track beside a net of a critical path. The router's checker then reads the whole block, the nets of any marker between nets are routed again with every cell and filler kept (``eco/eco_repair.tcl``, in up to three rounds, of which a marker left stops the target), and ``eco/eco_final.tcl`` writes the DEF, netlist, scan chain report, spare map and SPEF from the checked database.
+
 ECO 1 in metal
 --------------
 
@@ -236,4 +238,4 @@ IDCODE bit 29     NOR2, INV                      the old D, ``Capture-DR & IDCOD
 
 The reference synthesis puts ``complete_lost`` behind the clock gate of ``evt_complete`` and gives ``skipped_lost`` an enable. A spare flop runs on the free clock, so an inverting mux holds it, and its D is ``evt ? (valid & ~pop) : flag``. The flops store the flag itself, which lets equivalence pair them with the reference's registers, and their QN feeds the hold and the two inverters of the bit 31 term. IDCODE moves its version bit from 28 to 29. Bit 28 now captures 0 (old D and ``~Capture-DR``), and bit 29 captures the IDCODE select that bit 28 captured before.
 
-Before it routes, the script compares the next state of each of the five changed registers with the patched RTL's on the same patterns, and it stops on any difference. It then reroutes the changed nets only and fails on any router marker. ``make eco1`` runs it and streams the GDS, ``make eco1_views`` writes the hand-off views of the ECO's build, and ``make eco1_checks`` plays the project's checks on them, with IDCODE taken from the patched ``tap_ctrl.sv``. The ECO's own sign-off configuration, ``signoff/rhea_ess_eco1.toml``, holds the layout to release 1.2.1's in its ``[frozen]`` table.
+Before it routes, the script compares the next state of each of the five changed registers with the patched RTL's on the same patterns, and it stops on any difference. It then reroutes the changed nets only, as ECO 2 does. ``make eco1`` runs it and streams the GDS, ``make eco1_views`` writes the hand-off views of the ECO's build, and ``make eco1_checks`` plays the project's checks on them, with IDCODE taken from the patched ``tap_ctrl.sv``. The ECO's own sign-off configuration, ``signoff/rhea_ess_eco1.toml``, holds the layout to release 1.2.1's in its ``[frozen]`` table.

@@ -9,7 +9,7 @@ Reset and test
 ============== ============== ====================================================================
 Signal         From           Meaning
 ============== ============== ====================================================================
-``rst``        test_ctrl      ``rst_n`` through ``reset_sync`` (asserts at once, releases after two edges); in ``test_mode`` the inverted ``rst_n`` pin
+``rst``        test_ctrl      ``rst_n`` through ``reset_sync`` (asserts and releases two edges after the pin); in ``test_mode`` the inverted ``rst_n`` pin
 ``test_mode``  test_ctrl      ``test_mode_tck`` through ``sync_2ff``, internal to ``test_ctrl``; static during test
 ``cg_test_en`` test_ctrl      ``scan_en``, to the test enable of every ``clock_gate``
 ============== ============== ====================================================================

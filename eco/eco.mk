@@ -25,8 +25,9 @@ $(1)_SOURCES_KEY := $$(call hash,$$(shell find $$(ECO_COPIED) -type f | sort) $$
 $(1)_RTL_PATCHES := $$(shell grep -l '^+++ b/rtl/' $$($(1)_PATCHES) /dev/null)
 $(1)_SYNTH_KEY := $$(firstword $$(shell echo '$$(SYNTH_KEY) $$(call hash,/dev/null $$($(1)_RTL_PATCHES))' | sha256sum))
 $(1)_LAYOUT_PATCHES := $$(shell grep -l '^+++ b/\(rtl\|constraints\)/' $$($(1)_PATCHES) /dev/null)
-$(1)_KEY := $$(firstword $$(shell echo $$($(1)_BASE_KEY) $$(call hash,/dev/null eco/$(2).tcl flow/reroute.tcl \
-  flow/route_check.tcl $$($(1)_LAYOUT_PATCHES)) | sha256sum))
+$(1)_KEY := $$(firstword $$(shell echo $$($(1)_BASE_KEY) $$(call hash,/dev/null eco/$(2).tcl eco/eco_lib.tcl \
+  eco/eco_slack.tcl eco/eco_final.tcl flow/corners.tcl flow/settings.tcl flow/clock_trim.tcl flow/scan_report.tcl \
+  flow/reroute.tcl flow/route_check.tcl flow/route_repair.tcl eco/eco_repair.tcl $$($(1)_LAYOUT_PATCHES)) | sha256sum))
 $(1)_SOURCES_STAMP := $$($(1)_BUILD)/keys/sources-$$($(1)_SOURCES_KEY)
 $(1)_SYNTH_STAMP := $$($(1)_BUILD)/keys/synth-$$($(1)_SYNTH_KEY)
 $(1)_STAMP := $$($(1)_BUILD)/keys/eco-$$($(1)_KEY)
@@ -60,16 +61,18 @@ $$($(1)_SYNTH_STAMP): | $$($(1)_SOURCES_STAMP)
 	cp $$($(1)_BUILD)/synth/1_2_yosys.v $$($(1)_BUILD)/synth/1_synth.v
 	touch $$@
 
-# The script writes the ECO's database, netlist, scan chain report, spare map and SPEF in build/name/final, where
-# the stream puts the GDS. The router's checker then reads the whole block, and any marker between nets stops the
-# target. The ECO moves no cell, so there is no repair round with new fill.
+# The script writes the ECO's routed database in build/name/final. The router's checker then reads the whole block,
+# and the nets of markers between nets are routed again with every cell and filler kept, in up to three rounds, of
+# which any marker left stops the target. eco/eco_final.tcl then writes the DEF, netlist, scan chain report, spare
+# map and SPEF beside it, where the stream puts the GDS.
 $$($(1)_STAMP): $$($(1)_BASE_STAMP) | $$($(1)_SOURCES_STAMP)
 	rm -rf $$($(1)_BUILD)/final $$($(1)_BUILD)/keys/eco-*
 	mkdir -p $$($(1)_BUILD)/keys $$($(1)_BUILD)/logs $$($(1)_BUILD)/reports
-	FLOW_BUILD=$$($(1)_BASE) ECO_BUILD=$$($(1)_BUILD) $$(OPENROAD) eco/$(2).tcl 2>&1 | tee $$($(1)_BUILD)/logs/6_$(2).log
-	CHECK_ROUTE_DB=$$($(1)_BUILD)/final/6_final.odb CHECK_ROUTE_REPORT=$$($(1)_BUILD)/reports/$(2)_check.rpt \
-	  $$(OPENROAD) flow/route_check.tcl 2>&1 | tee $$($(1)_BUILD)/logs/6_$(2)_check.log
-	grep -q '^Route check between nets: 0$$$$' $$($(1)_BUILD)/logs/6_$(2)_check.log
+	FLOW_BUILD=$$($(1)_BASE) ECO_BUILD=$$($(1)_BUILD) $$(OPENROAD) eco/$(2).tcl 2>&1 \
+	  | tee $$($(1)_BUILD)/logs/6_$(2).log
+	$$(call route_clean,$$($(1)_BUILD)/final/6_final.odb,6_$(2),$$($(1)_BUILD),eco/eco_repair.tcl)
+	FLOW_BUILD=$$($(1)_BASE) ECO_BUILD=$$($(1)_BUILD) $$(OPENROAD) eco/eco_final.tcl 2>&1 \
+	  | tee $$($(1)_BUILD)/logs/6_$(2)_final.log
 	$$(call stream_gds,$$($(1)_ROOT))
 	touch $$@
 
@@ -117,3 +120,16 @@ eco2_mutant_proofs: $(ECO2_SOURCES_STAMP)
 	! ( $(call builder_proof,swap_without_first_ahead,$(PROOF_CASES)/proof_swap_without_first_ahead.sed) )
 	grep -q 'DONE (FAIL' $(PROOFS_BUILD)/swap_without_first_ahead/sby.log
 	@echo "swap_without_first_ahead: failed as expected ($$(grep -o 'failed assertion .*' $(PROOFS_BUILD)/swap_without_first_ahead/sby.log | tail -1))"
+
+# ECO MARKER REPAIR ON A BAD INPUT
+# A marker report that an earlier round also held, at a pin of ECO 2's OAI22 spare, makes the flow's repair mirror
+# that cell, and eco/eco_repair.tcl must then stop. It runs on a copy of ECO 2's final database.
+.PHONY: eco_repair_cases
+eco_repair_cases: $(ECO2_STAMP)
+	mkdir -p $(ECO2_BUILD)/repair_case/reports $(ECO2_BUILD)/repair_case/logs
+	cp $(ECO2_BUILD)/final/6_final.odb $(ECO2_BUILD)/repair_case/kept_marker.odb
+	! FLOW_BUILD=$(ECO2_BUILD)/repair_case REPAIR_DB=$(ECO2_BUILD)/repair_case/kept_marker.odb \
+	  ROUTE_MARKERS=tests/cases/eco_repair_kept_marker.rpt REPAIR_EARLIER=tests/cases/eco_repair_kept_marker.rpt \
+	  REPAIR_STEM=kept_marker $(OPENROAD) eco/eco_repair.tcl 2>&1 | tee $(ECO2_BUILD)/repair_case/kept_marker.log
+	grep -q '^ECO repair: cell spare_20_oai added, moved or changed' $(ECO2_BUILD)/repair_case/kept_marker.log
+	@echo "eco_repair: stopped as expected on a mirrored cell"

@@ -26,10 +26,7 @@ foreach corner {slow fast} {
 }
 set_timing_derate -early $macro_early_fast -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
 
-proc slack_line {label} {
-  return [format "%s: setup %.1f ps (TNS %.1f), hold %.1f ps" $label [worst_slack -max] [total_negative_slack -max] \
-    [worst_slack -min]]
-}
+source [file join $eco_scripts eco_slack.tcl]
 set before [slack_line "Before $eco_label"]
 puts $before
 
@@ -398,7 +395,7 @@ proc output_of {inst pin name} {
 # (flow/reroute.tcl), and a net that DRT-1231 names is routed with them. The route ends at the router's own count, or
 # with its twenty-first pass, and the full check after the ECO judges the whole block.
 proc finish_eco {} {
-  global block dbu spares used held changed cells eco final reports build before eco_label eco_stem platform
+  global block dbu spares used held changed cells eco final reports build before eco_label eco_stem
   foreach inst $held {
     $inst setDoNotTouch 1
   }
@@ -409,6 +406,16 @@ proc finish_eco {} {
       [[$inst getMaster] getName] [dict get $spares $name] [um [inst_place $inst]] [expr {$length / double($dbu)}]]
   }
 
+  # The changed nets are routed three spacings from other wires on M4 to M7, where their long runs lie. At the
+  # default spacing, ECO 2's first_ahead net ran 38 um on the M6 track beside bank 3's read net on the S4 path and
+  # added 4.5 fF to it, which took that path's setup from +28.2 to +1.3 ps at SS.
+  if {[$block findNonDefaultRule eco_space] eq "NULL"} {
+    create_ndr -name eco_space -width {M1:M9 *1} -spacing {M1:M3 *1 M4:M7 *3 M8:M9 *1}
+  }
+  set rule [$block findNonDefaultRule eco_space]
+  dict for {name net} $changed {
+    $net setNonDefaultRule $rule
+  }
   global_route -end_incremental
   source [file join $::eco_scripts .. flow reroute.tcl]
   set_thread_count $::env(NUM_CORES)
@@ -444,37 +451,17 @@ proc finish_eco {} {
     puts "  $name"
   }
 
-  # DATABASE, NETLIST, SCAN REPORT AND SPARE MAP
-  # All are written before extraction, which drops the router's patches.
+  # ROUTED DATABASE
+  # The make rule checks the whole block for router markers and repairs those between nets (route_clean in the
+  # Makefile), and eco/eco_final.tcl then writes the ECO's views from the repaired database. The state file carries
+  # what it reports from this session.
   restore_all_guides
   write_db $final/6_final.odb
-  write_def $final/6_final.def
-  write_verilog $final/6_final.v -remove_cells [concat [get_lib_cells */FILLER*] [get_lib_cells */TAPCELL*]]
-  source [file join $::eco_scripts .. flow scan_report.tcl]
-  write_scan_report $final/scan_chains.tsv
-  file copy -force $build/final/spares.tsv $final/spares.tsv
-
-  # SLACK AFTER THE ECO
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $final/6_final.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $final/6_final.spef
-  }
-  set after [slack_line "After $eco_label"]
-  puts $before
-  puts $after
-  set new_pins [get_pins -of_objects [get_nets ${eco_stem}_*]]
-  report_checks -path_delay max -corner slow -through $new_pins -format full_clock_expanded > $reports/${eco_stem}_setup.rpt
-  report_checks -path_delay min -corner fast -through $new_pins -format full_clock_expanded > $reports/${eco_stem}_hold.rpt
-  report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
-    > $reports/${eco_stem}_worst_setup.rpt
-  report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded \
-    > $reports/${eco_stem}_worst_hold.rpt
-  set out [open $reports/${eco_stem}.rpt w]
-  puts $out $before
-  puts $out $after
-  puts $out "Nets rerouted: [dict size $changed]"
-  puts $out $marker_line
+  set out [open $final/eco_state.tcl w]
+  puts $out [list set eco_label $eco_label]
+  puts $out [list set macro_early_fast $::macro_early_fast]
+  puts $out [list set before $before]
+  puts $out [list set nets_rerouted [dict size $changed]]
+  puts $out [list set marker_line $marker_line]
   close $out
 }
