@@ -24,7 +24,8 @@ $(1)_RTL := $$(patsubst $$(PROJECT_ROOT)/rtl/%,$$($(1)_ROOT)/rtl/%,$$(RTL))
 $(1)_SOURCES_KEY := $$(call hash,$$(shell find $$(ECO_COPIED) -type f | sort) $$($(1)_PATCHES))
 $(1)_RTL_PATCHES := $$(shell grep -l '^+++ b/rtl/' $$($(1)_PATCHES) /dev/null)
 $(1)_SYNTH_KEY := $$(firstword $$(shell echo '$$(SYNTH_KEY) $$(call hash,/dev/null $$($(1)_RTL_PATCHES))' | sha256sum))
-$(1)_LAYOUT_PATCHES := $$(shell grep -l '^+++ b/\(rtl\|constraints\)/' $$($(1)_PATCHES) /dev/null)
+# The layout reads the RTL and the SDC files; the written reasons for unconstrained endpoints serve the checks alone.
+$(1)_LAYOUT_PATCHES := $$(shell grep -l '^+++ b/\(rtl/\|constraints/.*\.sdc\)' $$($(1)_PATCHES) /dev/null)
 $(1)_KEY := $$(firstword $$(shell echo $$($(1)_BASE_KEY) $$(call hash,/dev/null eco/$(2).tcl eco/eco_lib.tcl \
   eco/eco_slack.tcl eco/eco_final.tcl flow/corners.tcl flow/settings.tcl flow/clock_trim.tcl flow/scan_report.tcl \
   flow/reroute.tcl flow/route_check.tcl flow/route_repair.tcl eco/eco_repair.tcl $$($(1)_LAYOUT_PATCHES)) | sha256sum))

@@ -123,7 +123,7 @@ lockup_causes:
 	grep -q '^Lockup latches by cause' $(CHECK_OUT)/lockup_causes.log
 
 # CLOCK SLEW
-# Reads constraints/ and, where they limit clock slew, the database and SPEF in each mode at both corners.
+# Reads CONSTRAINTS and, where they limit clock slew, the database and SPEF in each mode at both corners.
 clock_slew:
 	mkdir -p $(CHECK_OUT)
 	CHECK_ODB=$(CHECK_ODB) $(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) $(if $(CHECK_SDCS),CHECK_SDCS='$(CHECK_SDCS)') \
@@ -163,7 +163,7 @@ views_netlist:
 
 # Each mode is read in a session of its own. Every unconstrained endpoint needs a written reason in CHECK_REASONS.
 CHECK_MODES ?= $(MODES)
-CHECK_REASONS ?= constraints/unconstrained.txt
+CHECK_REASONS ?= $(CONSTRAINTS)/unconstrained.txt
 
 views_sdc:
 	mkdir -p $(CHECK_OUT)

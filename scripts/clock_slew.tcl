@@ -2,14 +2,16 @@ set odb $::env(CHECK_ODB)
 set corners {slow SS fast FF}
 
 # MODES
-# Each mode's SDC as the sign-off configuration lists it, unless CHECK_SDCS gives mode=file pairs.
+# Each mode's SDC as the sign-off configuration lists it, with its $constraints read as CONSTRAINTS (by default
+# constraints/, an ECO's patched copy for an ECO), unless CHECK_SDCS gives mode=file pairs.
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]
 if {[info exists ::env(CHECK_SDCS)]} {
   set modes [string map {= " "} $::env(CHECK_SDCS)]
 } else {
   set file [open signoff/rhea_ess.common.toml]
   set modes [regexp -all -inline {name = "(\w+)"\s*\nsdc = \["([^"]+)"\]} [read $file]]
   close $file
-  set modes [lsearch -all -inline -not -regexp $modes {^name}]
+  set modes [string map [list {$constraints} $constraints] [lsearch -all -inline -not -regexp $modes {^name}]]
 }
 if {![llength $modes]} {
   puts "clock_slew: FAIL, no mode SDC found"
@@ -20,7 +22,7 @@ if {![info exists ::env(CHECK_MODE)]} {
 
   # CLOCK SLEW LIMITS IN THE CONSTRAINTS
   set limits {}
-  foreach sdc [lsort -unique [concat [glob constraints/*.sdc] [dict values $modes]]] {
+  foreach sdc [lsort -unique [concat [glob $constraints/*.sdc] [dict values $modes]]] {
     set file [open $sdc]
     foreach line [split [read $file] "\n"] {
       if {[regexp {^\s*set_max_transition\s.*-clock_path} $line]} {

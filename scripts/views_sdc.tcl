@@ -88,7 +88,8 @@ utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints
 set report [utl::redirectStringEnd]
 set unconstrained 0
-regexp {There are (\d+) unconstrained endpoints} $report -> unconstrained
+# check_setup writes "There is 1 unconstrained endpoint." for one and "There are N unconstrained endpoints." for more.
+regexp {There (?:is|are) (\d+) unconstrained endpoints?\.} $report -> unconstrained
 set endpoints [lmap line [lrange [split [string trim $report] \n] 1 end] {string trim $line}]
 if {[llength $endpoints] != $unconstrained} {
   puts "views_sdc: FAIL, $mode: check_setup counts $unconstrained unconstrained endpoints and lists [llength $endpoints]"
