@@ -53,8 +53,8 @@ Plan review
    * - R8
      - The macro timing view is typical only. The kit's flops are 1.44 to 1.61 times slower at SS, so a 10% derate leaves macro paths 75 to 110 ps optimistic.
      - medium
-     - The SDC derates macro arcs by 1.5 late at SS and by the kit's FF to TT flop ratio early at FF. Figures that rest on them are estimates.
-     - timing run record (derate shown on the worst macro read at SS and the worst macro input hold at FF)
+     - The SDC derates macro arcs late at SS and early at FF by the kit flops' ratio to TT. These derates replace the 5% OCV on the macros, so release 1.2.1 takes the widest ratios over the flops' clock-to-QN tables with 5% on top: 1.665 late at SS and 0.639 early at FF (R30). Figures that rest on them are estimates.
+     - timing run record (derate shown on the worst macro read at SS and the worst macro input hold at FF); sign-off of release 1.2.1 (R30)
    * - R9
      - From reset both lanes idle while the first volume builds, so a workload of one volume is not the peak case, and every traversal run needs a full build.
      - medium
@@ -106,8 +106,8 @@ Second reading
    * - S4
      - A swap that arrives while a new volume has started but not yet claimed a slot finds nothing building and nothing complete, so it does nothing and the new volume is never rendered.
      - medium
-     - With no complete volume held, a swap also waits for a pending volume to claim its slot and complete.
-     - bench ``mbist`` (swap in the first 4,096 beats of a volume that is then cut short)
+     - With no complete volume held, a swap also waits for a pending volume to claim its slot and complete. Since release 1.2.1 a volume counts as pending from the edge that samples its ``vox_in_first``, also while that beat is still in the ingress register or the reducer (R28).
+     - bench ``mbist`` (swap in the first 4,096 beats of a volume that is then cut short); release 1.2.1's bench ``swap_pending`` (R28)
    * - S5
      - Scan shifting changes the ``test_mode`` synchronizer, and shifting the MBIST done flop makes the TAP copy fail bits again.
      - medium
@@ -233,3 +233,33 @@ A reading of the plan's spare cells and ECO 1, of the interface, the merge and T
      - medium
      - The ECO trims ahead of its repairs, and the final trim keeps a swap only above the ECO's hold and setup. The ECO still reads the SDC before its trim: in run 25 it ended at hold +4.9 ps on that reading, a fresh session read -4.7 ps from ``scan_in[6]``, and sign-off +1.6 ps from another reference register. Reading the SDC again after the trim is tried (final stage +3.8 ps) and not in the flow.
      - flow runs 24 and 25 and the trial on run 25's clean route (runs/run25.rst); not closed: hold +1.6 ps is under release 1.1's +6.2 ps
+
+ECO 2
+-----
+
+A reading of release 1.2 found R28 to R30, which release 1.2.1 mends as a metal ECO on release 1.2's final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R28
+     - The builder's pending state is set by ``fold_first``, three edges after the port samples the first beat, and a swap decides from that state alone. A swap accepted one edge after a first beat, or released by a ray-end record accepted then, finds nothing pending and nothing complete, so it does nothing and the volume is never rendered by it.
+     - medium
+     - The swap's wait also counts a first beat in the ingress register and the reducer's second and third stages, in every decision: after the acceptance, after the wait for earlier rays and after an idle abandonment.
+     - ECO 2's bench ``swap_pending``: cases A and B run to the idle limit, and the release edge swept from two edges before the first beat to three after; it fails on release 1.2's RTL at -1, 0 and +1 and passes on release 1.2.1's RTL and netlist
+   * - R29
+     - ``ray_in_ready`` and ``seg_out_valid`` are gated by the ``clk`` domain's reset, which ``rst_n`` set asynchronously, so both fell between clock edges (1 ps after ``rst_n`` on the four-state netlist). A neighbour that is not reset samples them at its own edge, where a fall in its setup window can leave it metastable or split one transfer between its flops.
+     - high
+     - The reset synchronizer samples ``rst_n`` on assertion as on release, so both outputs fall at the second rising edge of ``clk`` that samples ``rst_n`` low and the logic takes its reset values at the third. In ``test_mode`` the pin still drives the reset directly.
+     - the reset check (``x_after_reset``) with ``rst_n`` asserted 1 ns after a clock edge under traffic, on release 1.2.1's netlist; ``make eco2_checks_cases`` runs it on release 1.2's netlist, where it fails; bench ``resets``
+   * - R30
+     - OpenSTA applies the SDC's macro derates in place of the 5% OCV on the macro instances, and 1.50 at SS and 0.72 at FF lie inside the flops' SS and FF ratios to TT (1.342 to 1.585, 0.673 to 0.790), so the macros were timed with no OCV: the S4 read about 36 ps optimistic at SS, a macro-launched hold path about 18 ps at FF.
+     - medium
+     - 1.665 late at SS and 0.639 early at FF, the widest ratios with 5% on top (R8).
+     - sign-off of release 1.2.1 in every mode at SS and FF (flow run 26: setup +9.5 ps, hold +1.6 ps; bank 3's read to lane 0's ``s5_occupied[7]``, the worst macro path, +28.2 ps at SS)

@@ -62,6 +62,9 @@ Run   Date       Stage reached  WNS       TNS      Hold      Overflow   DRC    A
 25    2026-12-28 sign-off and   +10.0 ps  0        +1.6 ps   0          702    14,933 um2
                  own checks     (signoff)          (signoff)            (full
                                                                         check)
+26    2026-12-29 ECO 2, sign-   +9.5 ps   0        +1.6 ps   0          702    14,933 um2
+                 off and own    (signoff)          (signoff)            (full
+                 checks                                                 check)
 ===== ========== ============== ========= ======== ========= ========== ====== ============
 
 Records:
@@ -122,3 +125,7 @@ Records:
   loads and macro taps off paths across macros in the tree stage, the threshold and macro trims ahead of the ECO's
   repairs, late lockup latches on earlier leaves of their group, and the final trim at SS, TT and FF. Sign-off with its
   release bars gave SIGNOFF PASS (skew 70.7 ps at FF, setup +10.0 ps, hold +1.6 ps), and ``make checks`` passed.
+- Run 26 (run26.rst) is release 1.2.1: release 1.2's final database built again from a fresh clone of 7d7eb64, equal
+  to run 25's stage by stage, and ECO 2 laid on it in metal from 74e3f03, with the changed nets at three spacings on
+  M4 to M7 and one marker repair round. Sign-off with its release bars, from 2e9e987, gave SIGNOFF PASS (setup
+  +9.5 ps, hold +1.6 ps, skew 70.7 ps), and ECO 2's own checks passed.
