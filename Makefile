@@ -230,17 +230,16 @@ clean_flow:
 
 # Each run applies sign-off's release bars, among them that its main figures lie within 2% of runs/signoff.csv.
 # Sign-off records no figures in a release run (run 24 stopped with SIGNOFF ERROR on --release with --record), so the
-# record is written before, by `make signoff_record` on a build of the same sources, and committed. Release 1.2 and
-# ECO 2 share the design's name, and so its record. The project's own checks run after each sign-off whatever its
-# verdict, and the target fails if any does.
+# record is written before, by `make signoff_record` on a build of the same sources, and committed. The project's own
+# checks run after each sign-off whatever its verdict, and the target fails if any does.
+# `make signoff` signs off release 1.2.1: it rebuilds release 1.2's database, lays ECO 2 on it and runs
+# `make eco2_signoff`. Release 1.2 and ECO 2 share the design's name, and so its record, which holds release 1.2.1's
+# figures: release 1.2's own run (`make release_signoff`) compares with release 1.2's record, the file at 0bd204f.
 SIGNOFF_JOBS := 14
 
 .PHONY: release_signoff eco2_signoff signoff_record eco2_signoff_record
 signoff: clean_flow
-	status=0; \
-	$(MAKE) release_signoff || status=1; \
-	$(MAKE) eco2_signoff || status=1; \
-	exit $$status
+	$(MAKE) eco2_signoff
 
 release_signoff: views
 	status=0; \

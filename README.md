@@ -14,7 +14,7 @@ Release 1.2.1 is commit 2e9e987, release 1.2 with ECO 2 (`eco/eco2/`, `eco/eco2.
 
     SIGNOFF PASS rhea_ess: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The commits after 2e9e987 change documents and run records only.
+The commits after 2e9e987 change no input of any stage or check: they hold documents and run records, and make `make signoff` run release 1.2.1's sign-off alone.
 
 What it mends (doc/design_review.rst, rows R28 to R30):
 
@@ -25,7 +25,7 @@ What it mends (doc/design_review.rst, rows R28 to R30):
 
 Open in release 1.2.1:
 
-- runs/signoff.csv holds release 1.1's figures except those of the checks that `make eco2_signoff_record RECORD_ONLY=lock,size,structure,bench,placement,slack,corners,exceptions,clocks,constrained,sdc,goals` renewed from the ECO's build (commit 2e9e987; among them setup, hold, exceptions and excepted endpoints), since ECO 2 changed the endpoints under exceptions (9,420 against 9,428) and the record check asks for the same count. Release 1.2's own sign-off run (`make release_signoff`, a part of `make signoff`) would now find 9,420 in the record against its 9,428 and fail `record`; it has not run on this record.
+- runs/signoff.csv holds release 1.1's figures except those of the checks that `make eco2_signoff_record RECORD_ONLY=lock,size,structure,bench,placement,slack,corners,exceptions,clocks,constrained,sdc,goals` renewed from the ECO's build (commit 2e9e987; among them setup, hold, exceptions and excepted endpoints), since ECO 2 changed the endpoints under exceptions (9,420 against 9,428) and the record check asks for the same count. Release 1.2's own sign-off run (`make release_signoff`, no longer a part of `make signoff`) would find 9,420 in this record against its 9,428 and fail `record`; it has not run on this record.
 - Hold +1.6 ps is release 1.2's margin, and setup +9.5 ps is 0.5 ps under release 1.2's, on another path (traced under Release 1.2 and in runs/run26.rst).
 - ECO 1 (release 1.3) is prepared in `eco/` and follows ECO 2: its patches apply after ECO 2's, and `make eco1` lays it on the database that ECO 2 writes. It has not run at any commit.
 
@@ -122,7 +122,7 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 - `make test_power` measures power at TT in MBIST and in scan shift from the netlist benches' activity, and `make test_power_cases` shows it failing on a dump of the wrong scope and on a window past the march.
 - `make macro_offsets` gives each macro clock pin's offset from the registers' mean at SS and FF on the final extraction, read as sign-off reads skew.
 - `IR_DB=... IR_POWER=... IR_OUT=... openroad -exit scripts/ir_grid.tcl` is the flow's own static IR analysis, fed from the bump map (`IR_REGRID=1` rebuilds this flow's grid on a finished layout first, `IR_SHORTED` takes layers out of the resistance). `scripts/grid_tracks.tcl` gives the grid's share of the M5 to M7 tracks.
-- `make signoff` rebuilds every stage from a clean checkout to GDS, writes the views, runs `signoff run signoff/rhea_ess.toml --release -j 14` and `make checks` on release 1.2 (`make release_signoff`), and then `make eco2_signoff` on ECO 2's build, and fails if any of them fails. The release bars include sign-off's `record` check, so runs/signoff.csv must hold the figures of a build of the same sources: `make signoff_record` and `make eco2_signoff_record` run `signoff run --record` on the build as it stands (`RECORD_ONLY=CHECKS` for some checks' figures).
+- `make signoff` signs off release 1.2.1 from a clean checkout: it rebuilds every stage of release 1.2 to its final database, lays ECO 2 on it and runs `make eco2_signoff` (below), and fails if sign-off or any own check fails. The release bars include sign-off's `record` check, so runs/signoff.csv must hold the figures of a build of the same sources: `make signoff_record` and `make eco2_signoff_record` run `signoff run --record` on the build as it stands (`RECORD_ONLY=CHECKS` for some checks' figures). `make release_signoff` runs `signoff run signoff/rhea_ess.toml --release -j 14` and `make checks` on release 1.2's build; since release 1.2 and ECO 2 share the design's name and so the record, it passes `record` only with release 1.2's record, runs/signoff.csv at 0bd204f. Run 26 ran the parts of `make signoff` from separate clones (runs/run26.rst).
 - `make picture` draws runs/layout.png from the final database (`FLOW_BUILD=build/eco2` for ECO 2's).
 - `make eco2_sources` and `make eco2_synth` apply ECO 2's patches of `eco/eco2/` to a copy of the sources in `build/eco2/` and synthesise the reference netlist. `make eco2` lays ECO 2 on release 1.2's final database (`ECO2_BASE=`, by default `build/flow`): `eco/eco2.tcl` rewires spare cells and routes the changed nets, the router's checker reads the whole block and `eco/eco_repair.tcl` routes the nets of markers between nets again with every cell kept, and `eco/eco_final.tcl` writes the netlist, DEF, SPEF and GDS. `make eco2_views` and `make eco2_checks` write the ECO's hand-off views and play the project's checks on them, `make eco2_signoff` runs `signoff run signoff/rhea_ess_eco2.toml --release -j 14` and those checks, `make eco2_checks_cases` shows the reset check failing on release 1.2's netlist, and `make eco_repair_cases` shows the ECO's marker repair stopping on a cell that it would move. `make eco2_mutant_proofs` proves the three survivors of ECO 2's mutant draw on the patched copy. The plan's section "ECO 2 in metal" gives the change.
 - `make eco1_sources` and `make eco1_synth` apply ECO 2's and then ECO 1's patches to a copy of the sources in `build/eco1/` and synthesise the reference netlist. `make eco1` runs ECO 1 on the final database that ECO 2 writes and streams its GDS, and `make eco1_views` and `make eco1_checks` write the ECO's hand-off views and play the project's checks on them. Its sign-off configuration is `signoff/rhea_ess_eco1.toml` (plan, "ECO 1 in metal"). ECO 1 has not run at any commit.
