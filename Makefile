@@ -284,16 +284,16 @@ check_floorplan_cases: place
 	grep -q '^FAIL spares/supplies' $(FLOW_BUILD)/tests/spares_open_group.log
 
 # CONTINUOUS INTEGRATION
-# The README's test command: the bench, mutants and coverage on RTL and on ECO 2's patched copy, the mutant proofs on
-# both, the flow through placement, the early sign-off on the placed database and the floorplan check with its bad
+# The README's test command: the bench, mutants and coverage on RTL and on ECO 2's patched copy, ECO 2's swap bench
+# on release 1.2's RTL, the mutant proofs on both, the flow through placement, the early sign-off on the placed database and the floorplan check with its bad
 # cases and the chain check.
 CI_BUILD := build/ci
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci_function ci_eco2_function ci_early ci_scan_chains
 
-ci: ci_function ci_eco2_function mutant_proofs eco2_mutant_proofs place ci_early check_floorplan check_floorplan_cases \
-  ci_scan_chains route_check_cases
+ci: ci_function ci_eco2_function eco2_bench_cases mutant_proofs eco2_mutant_proofs place ci_early check_floorplan \
+  check_floorplan_cases ci_scan_chains route_check_cases
 
 # The route check's reading of a marker report: a report with markers within one net only passes, one with a marker
 # between nets or one that cannot be read fails.

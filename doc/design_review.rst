@@ -252,7 +252,7 @@ A reading of release 1.2 found R28 to R30, which release 1.2.1 mends as a metal 
      - The builder's pending state is set by ``fold_first``, three edges after the port samples the first beat, and a swap decides from that state alone. A swap accepted one edge after a first beat, or released by a ray-end record accepted then, finds nothing pending and nothing complete, so it does nothing and the volume is never rendered by it.
      - medium
      - The swap's wait also counts a first beat in the ingress register and the reducer's second and third stages, in every decision: after the acceptance, after the wait for earlier rays and after an idle abandonment.
-     - ECO 2's bench ``swap_pending``: cases A and B run to the idle limit, and the release edge swept from two edges before the first beat to three after; it fails on release 1.2's RTL at -1, 0 and +1 and passes on release 1.2.1's RTL and netlist
+     - ECO 2's bench ``swap_pending``: cases A and B run to the idle limit, and the release edge swept from two edges before the first beat to three after; ``make eco2_bench_cases`` runs it on release 1.2's RTL, where the swaps released -1, 0 and +1 edges from the first beat go on without waiting, and on release 1.2.1's RTL, where it passes; sign-off's ``bench`` and ``gatesim`` pass it on release 1.2.1's RTL and netlist
    * - R29
      - ``ray_in_ready`` and ``seg_out_valid`` are gated by the ``clk`` domain's reset, which ``rst_n`` set asynchronously, so both fell between clock edges (1 ps after ``rst_n`` on the four-state netlist). A neighbour that is not reset samples them at its own edge, where a fall in its setup window can leave it metastable or split one transfer between its flops.
      - high

@@ -108,6 +108,34 @@ eco2_checks_cases: $(ECO2_SOURCES_STAMP) $(ECO2_BASE_STAMP) $(CELL_MODELS)
 	grep -q 'changed away from a clk edge' $(ECO2_BUILD)/checks_cases/x_after_reset.log
 	@echo "x_after_reset: failed as expected on release 1.2's netlist"
 
+# ECO 2'S BENCH ON RELEASE 1.2
+# The patched bench's run swap_pending plays the swap behind a first beat still in the voxel pipeline. Verilator
+# builds it with ECO 2's bench, model and macro models twice: on release 1.2's RTL, where it must report that a swap
+# did not wait for the pending volume, and on the patched RTL, where it must report no failure. The kit's clock gate
+# is modelled by tests/cases/icg_model.sv.
+ECO2_BENCH_CASES := $(ECO2_BUILD)/bench_cases
+eco2_bench = verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --Mdir $(1) --cc --main --exe --prefix Vbench --top-module rhea_tb \
+  -o bench --x-initial unique --x-assign unique --build -j $(NUM_CORES) -I$(ECO2_BUILD)/tb/macros \
+  -I$(ECO2_BUILD)/model -I$(ECO2_BUILD)/tb -I$(dir $(firstword $(2))) $(filter %/rhea_pkg.sv,$(2)) \
+  $(ECO2_BUILD)/tb/macros/macro_fault_pkg.sv $(ECO2_BUILD)/model/rhea_model_pkg.sv $(ECO2_BUILD)/tb/rhea_stim_pkg.sv \
+  $(filter-out %/macro_fault_pkg.sv,$(wildcard $(ECO2_BUILD)/tb/macros/*.sv)) tests/cases/icg_model.sv \
+  $(filter-out %/rhea_pkg.sv,$(2)) $(ECO2_BUILD)/tb/rhea_tb.sv > $(1).log 2>&1 || { cat $(1).log; false; }; \
+  $(1)/bench +verilator+seed+1 +test=swap_pending +period_ns=1.176 > $(1)_run.log 2>&1 || { cat $(1)_run.log; false; }
+
+.PHONY: eco2_bench_cases
+eco2_bench_cases: $(ECO2_SOURCES_STAMP)
+	rm -rf $(ECO2_BENCH_CASES)
+	mkdir -p $(ECO2_BENCH_CASES)
+	$(call eco2_bench,$(ECO2_BENCH_CASES)/release_1_2,$(RTL))
+	grep -q '^BENCH FAIL .*so the swap did not wait for the pending volume' $(ECO2_BENCH_CASES)/release_1_2_run.log
+	@echo "swap_pending: failed as expected on release 1.2's RTL:"
+	@grep -m 3 '^BENCH FAIL' $(ECO2_BENCH_CASES)/release_1_2_run.log
+	$(call eco2_bench,$(ECO2_BENCH_CASES)/release_1_2_1,$(ECO2_RTL))
+	grep -qx 'BENCH PASS' $(ECO2_BENCH_CASES)/release_1_2_1_run.log
+	! grep -q 'FAIL' $(ECO2_BENCH_CASES)/release_1_2_1_run.log
+	@echo "swap_pending: passed on release 1.2.1's RTL"
+
 # ECO 2'S MUTANT PROOFS
 # The survivors of ECO 2's draw are release 1.2's mutants of the gate's test pin, the queue shift and newest, so the
 # same proofs and cases run on the patched copy, whose builder miter drives first_ahead as the top level does. A swap

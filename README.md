@@ -18,7 +18,7 @@ The commits after 2e9e987 change no input of any stage or check: they hold docum
 
 What it mends (doc/design_review.rst, rows R28 to R30):
 
-- Swap and pending volume (R28, case S4): a swap's wait also counts a first beat in the ingress register and the reducer's second and third stages, after its acceptance, after the wait for earlier rays and after an idle abandonment. ECO 2's bench `swap_pending` plays the two failing cases to the idle limit and sweeps the swap's release from two edges before the first beat to three after; it fails on release 1.2's RTL and passes on release 1.2.1's RTL and netlist.
+- Swap and pending volume (R28, case S4): a swap's wait also counts a first beat in the ingress register and the reducer's second and third stages, after its acceptance, after the wait for earlier rays and after an idle abandonment. ECO 2's bench `swap_pending` plays the two failing cases to the idle limit and sweeps the swap's release from two edges before the first beat to three after; `make eco2_bench_cases` shows it failing on release 1.2's RTL and passing on release 1.2.1's, and sign-off's `bench` and `gatesim` pass it on release 1.2.1's RTL and netlist.
 - Reset between clock edges (R29): `reset_sync` samples `rst_n` on assertion as on release, so `ray_in_ready` and `seg_out_valid` change only at clock edges. The reset check (`x_after_reset`) asserts `rst_n` 1 ns after an edge under traffic; `make eco2_checks_cases` shows it failing on release 1.2's netlist.
 - Macro derates (R30): 1.665 late at SS and 0.639 early at FF, the widest ratios of the kit flops' clock-to-QN tables to TT with 5% on top. They cost no margin: the worst macro path, bank 3's read to lane 0's `s5_occupied[7]`, stands at +28.2 ps on release 1.2's layout.
 - The layout: four spare gates (NOR2, NAND2 and INV of their groups and an OAI22 40 um from its target) and their groups' ties, 17 nets rerouted (15 by the ECO, 2 by its marker repair) under a rule of three spacings on M4 to M7, no cell added, moved or resized, no router marker between nets. A trial at the default spacing laid the new `first_ahead` net on the M6 track beside bank 3's read net and took setup to +1.3 ps (runs/run26.rst). The ECO stage took 31 minutes at 12 threads.
@@ -114,7 +114,7 @@ The frozen netlist measures 5,548.9 um2 of standard cells and 8,146.0 um2 of mac
 
 Tools the project needs: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout and the ASAP7 platform of the flow.
 
-- `make ci` is the test command, and `.ci/run` calls it. It runs `signoff run signoff/rhea_ess.toml --only lock,design,bench,mutants,coverage` and the same checks of `signoff/rhea_ess_eco2.toml` on ECO 2's patched copy, the mutant proofs of both, the flow through placement, `signoff run --early` on the placed database, the floorplan check with its bad cases, the scan chain check on the placed database, and the route check's reading of marker reports with its bad cases (`make route_check_cases`). `.ci/run` passed on a clean checkout of 2e9e987 in 32 minutes (1,908 s) and of 76b2830 in 36 minutes (2,169 s), and `make ci NUM_CORES=3` on a clean clone of 76b2830 in 39 minutes beside a 12-thread route.
+- `make ci` is the test command, and `.ci/run` calls it. It runs `signoff run signoff/rhea_ess.toml --only lock,design,bench,mutants,coverage` and the same checks of `signoff/rhea_ess_eco2.toml` on ECO 2's patched copy, ECO 2's bench `swap_pending` on release 1.2's RTL, where it must fail, and on the patched RTL (`make eco2_bench_cases`), the mutant proofs of both, the flow through placement, `signoff run --early` on the placed database, the floorplan check with its bad cases, the scan chain check on the placed database, and the route check's reading of marker reports with its bad cases (`make route_check_cases`). `.ci/run` passed on a clean checkout of 2e9e987 in 32 minutes (1,908 s) and of 76b2830 in 36 minutes (2,169 s), and `make ci NUM_CORES=3` on a clean clone of 76b2830 in 39 minutes beside a 12-thread route.
 - `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make clean_route`, `make eco` and `make final` build each stage under `build/flow/` (or `FLOW_BUILD=`). A stage is rebuilt when the content of its inputs changes, and each stage saves its database. `make clean_route` runs the router's own check of the whole block (flow/route_check.tcl) on a copy of the routed database, routes again the nets that its markers between nets name, and stops on such a marker left after three rounds; the ECO stage ends with the same check and repair.
 - `make views` writes the hand-off views beside the final database: GDS, LEF (supply pins on M9 under the bump pads), Liberty at each corner (one session a corner), the netlist, the SPEF of each corner, an SDC for each mode, the STIL scan protocol and the SVF MBIST protocol.
 - `make checks` runs the project's own checks on the final build: the scan shift played from the STIL file, the MBIST played from the SVF file, unknown outputs after reset, SLVT share, hold buffers, scan chains, lockup latches by cause, clock slew, each macro clock pin's offset at SS, and the read-back of every view with the port budgets and a written reason for every unconstrained endpoint. `make checks_cases` shows each of them failing on a bad input.
@@ -124,7 +124,7 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 - `IR_DB=... IR_POWER=... IR_OUT=... openroad -exit scripts/ir_grid.tcl` is the flow's own static IR analysis, fed from the bump map (`IR_REGRID=1` rebuilds this flow's grid on a finished layout first, `IR_SHORTED` takes layers out of the resistance). `scripts/grid_tracks.tcl` gives the grid's share of the M5 to M7 tracks.
 - `make signoff` signs off release 1.2.1 from a clean checkout: it rebuilds every stage of release 1.2 to its final database, lays ECO 2 on it and runs `make eco2_signoff` (below), and fails if sign-off or any own check fails. The release bars include sign-off's `record` check, so runs/signoff.csv must hold the figures of a build of the same sources: `make signoff_record` and `make eco2_signoff_record` run `signoff run --record` on the build as it stands (`RECORD_ONLY=CHECKS` for some checks' figures). `make release_signoff` runs `signoff run signoff/rhea_ess.toml --release -j 14` and `make checks` on release 1.2's build; since release 1.2 and ECO 2 share the design's name and so the record, it passes `record` only with release 1.2's record, runs/signoff.csv at 0bd204f. Run 26 ran the parts of `make signoff` from separate clones (runs/run26.rst).
 - `make picture` draws runs/layout.png from the final database (`FLOW_BUILD=build/eco2` for ECO 2's).
-- `make eco2_sources` and `make eco2_synth` apply ECO 2's patches of `eco/eco2/` to a copy of the sources in `build/eco2/` and synthesise the reference netlist. `make eco2` lays ECO 2 on release 1.2's final database (`ECO2_BASE=`, by default `build/flow`): `eco/eco2.tcl` rewires spare cells and routes the changed nets, the router's checker reads the whole block and `eco/eco_repair.tcl` routes the nets of markers between nets again with every cell kept, and `eco/eco_final.tcl` writes the netlist, DEF, SPEF and GDS. `make eco2_views` and `make eco2_checks` write the ECO's hand-off views and play the project's checks on them, `make eco2_signoff` runs `signoff run signoff/rhea_ess_eco2.toml --release -j 14` and those checks, `make eco2_checks_cases` shows the reset check failing on release 1.2's netlist, and `make eco_repair_cases` shows the ECO's marker repair stopping on a cell that it would move. `make eco2_mutant_proofs` proves the three survivors of ECO 2's mutant draw on the patched copy. The plan's section "ECO 2 in metal" gives the change.
+- `make eco2_sources` and `make eco2_synth` apply ECO 2's patches of `eco/eco2/` to a copy of the sources in `build/eco2/` and synthesise the reference netlist. `make eco2` lays ECO 2 on release 1.2's final database (`ECO2_BASE=`, by default `build/flow`): `eco/eco2.tcl` rewires spare cells and routes the changed nets, the router's checker reads the whole block and `eco/eco_repair.tcl` routes the nets of markers between nets again with every cell kept, and `eco/eco_final.tcl` writes the netlist, DEF, SPEF and GDS. `make eco2_views` and `make eco2_checks` write the ECO's hand-off views and play the project's checks on them, `make eco2_signoff` runs `signoff run signoff/rhea_ess_eco2.toml --release -j 14` and those checks, `make eco2_checks_cases` shows the reset check failing on release 1.2's netlist, `make eco2_bench_cases` shows the bench's run `swap_pending` failing on release 1.2's RTL and passing on the patched RTL, and `make eco_repair_cases` shows the ECO's marker repair stopping on a cell that it would move. `make eco2_mutant_proofs` proves the three survivors of ECO 2's mutant draw on the patched copy. The plan's section "ECO 2 in metal" gives the change.
 - `make eco1_sources` and `make eco1_synth` apply ECO 2's and then ECO 1's patches to a copy of the sources in `build/eco1/` and synthesise the reference netlist. `make eco1` runs ECO 1 on the final database that ECO 2 writes and streams its GDS, and `make eco1_views` and `make eco1_checks` write the ECO's hand-off views and play the project's checks on them. Its sign-off configuration is `signoff/rhea_ess_eco1.toml` (plan, "ECO 1 in metal"). ECO 1 has not run at any commit.
 
 ## Documents
