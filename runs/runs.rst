@@ -65,6 +65,9 @@ Run   Date       Stage reached  WNS       TNS      Hold      Overflow   DRC    A
 26    2026-12-29 ECO 2, sign-   +9.5 ps   0        +1.6 ps   0          702    14,933 um2
                  off and own    (signoff)          (signoff)            (full
                  checks                                                 check)
+27    2026-12-29 make signoff,  +9.5 ps   0        +1.6 ps   0          702    14,933 um2
+                 release 1.2.1  (signoff)          (signoff)            (full
+                                                                        check)
 ===== ========== ============== ========= ======== ========= ========== ====== ============
 
 Records:
@@ -129,3 +132,6 @@ Records:
   to run 25's stage by stage, and ECO 2 laid on it in metal from 74e3f03, with the changed nets at three spacings on
   M4 to M7 and one marker repair round. Sign-off with its release bars, from 2e9e987, gave SIGNOFF PASS (setup
   +9.5 ps, hold +1.6 ps, skew 70.7 ps), and ECO 2's own checks passed.
+- Run 27 (run27.rst) is one ``make signoff NUM_CORES=12`` from a fresh clone of ac92f17, whose sources of every stage
+  and check are 2e9e987's: release 1.2's database, ECO 2 and its sign-off in one command. Both final databases are
+  equal byte for byte to run 26's, and sign-off gave SIGNOFF PASS with run 26's figures.

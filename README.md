@@ -14,7 +14,7 @@ Release 1.2.1 is commit 2e9e987, release 1.2 with ECO 2 (`eco/eco2/`, `eco/eco2.
 
     SIGNOFF PASS rhea_ess: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The commits after 2e9e987 change no input of any stage or check: they hold documents and run records, and make `make signoff` run release 1.2.1's sign-off alone.
+The commits after 2e9e987 change no input of any stage or check: they hold documents and run records, make `make signoff` run release 1.2.1's sign-off alone, and add `make eco2_bench_cases` to `make ci`. Flow run 27 (runs/run27.rst) was one `make signoff NUM_CORES=12` from a fresh clone of ac92f17 into an empty build folder, on 2026-12-29 from 15:22 to 20:45 (sign-off 18:37 to 20:20), status 0: release 1.2's final database and ECO 2's came out equal byte for byte to run 26's, sign-off gave the same verdict with the same figures, and ECO 2's own checks passed.
 
 What it mends (doc/design_review.rst, rows R28 to R30):
 
@@ -64,7 +64,7 @@ Release 1.0 (commit e3a47ac, flow run 15, runs/run15.rst) failed `electrical` al
 
 ## Targets and results
 
-Figures are from flow run 26, release 1.2.1 (ECO 2 on release 1.2's database), unless the row says otherwise. The own checks' figures are from `make eco2_checks` on the ECO's build.
+Figures are from flow run 26, release 1.2.1 (ECO 2 on release 1.2's database), unless the row says otherwise; run 27 repeated its sign-off figures and own checks. The own checks' figures are from `make eco2_checks` on the ECO's build.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -114,7 +114,7 @@ The frozen netlist measures 5,548.9 um2 of standard cells and 8,146.0 um2 of mac
 
 Tools the project needs: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout and the ASAP7 platform of the flow.
 
-- `make ci` is the test command, and `.ci/run` calls it. It runs `signoff run signoff/rhea_ess.toml --only lock,design,bench,mutants,coverage` and the same checks of `signoff/rhea_ess_eco2.toml` on ECO 2's patched copy, ECO 2's bench `swap_pending` on release 1.2's RTL, where it must fail, and on the patched RTL (`make eco2_bench_cases`), the mutant proofs of both, the flow through placement, `signoff run --early` on the placed database, the floorplan check with its bad cases, the scan chain check on the placed database, and the route check's reading of marker reports with its bad cases (`make route_check_cases`). `.ci/run` passed on a clean checkout of 2e9e987 in 32 minutes (1,908 s) and of 76b2830 in 36 minutes (2,169 s), and `make ci NUM_CORES=3` on a clean clone of 76b2830 in 39 minutes beside a 12-thread route.
+- `make ci` is the test command, and `.ci/run` calls it. It runs `signoff run signoff/rhea_ess.toml --only lock,design,bench,mutants,coverage` and the same checks of `signoff/rhea_ess_eco2.toml` on ECO 2's patched copy, ECO 2's bench `swap_pending` on release 1.2's RTL, where it must fail, and on the patched RTL (`make eco2_bench_cases`), the mutant proofs of both, the flow through placement, `signoff run --early` on the placed database, the floorplan check with its bad cases, the scan chain check on the placed database, and the route check's reading of marker reports with its bad cases (`make route_check_cases`). `.ci/run` passed on a clean checkout of 2e9e987 in 32 minutes (1,908 s); with `make eco2_bench_cases` added, `.ci/run` with an empty HOME and `NUM_CORES=3` (through MAKEFLAGS) passed on a clean clone of b7fe867 in 48 minutes (2,850 s) beside run 27's 12-thread flow.
 - `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make clean_route`, `make eco` and `make final` build each stage under `build/flow/` (or `FLOW_BUILD=`). A stage is rebuilt when the content of its inputs changes, and each stage saves its database. `make clean_route` runs the router's own check of the whole block (flow/route_check.tcl) on a copy of the routed database, routes again the nets that its markers between nets name, and stops on such a marker left after three rounds; the ECO stage ends with the same check and repair.
 - `make views` writes the hand-off views beside the final database: GDS, LEF (supply pins on M9 under the bump pads), Liberty at each corner (one session a corner), the netlist, the SPEF of each corner, an SDC for each mode, the STIL scan protocol and the SVF MBIST protocol.
 - `make checks` runs the project's own checks on the final build: the scan shift played from the STIL file, the MBIST played from the SVF file, unknown outputs after reset, SLVT share, hold buffers, scan chains, lockup latches by cause, clock slew, each macro clock pin's offset at SS, and the read-back of every view with the port budgets and a written reason for every unconstrained endpoint. `make checks_cases` shows each of them failing on a bad input.
@@ -122,7 +122,7 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 - `make test_power` measures power at TT in MBIST and in scan shift from the netlist benches' activity, and `make test_power_cases` shows it failing on a dump of the wrong scope and on a window past the march.
 - `make macro_offsets` gives each macro clock pin's offset from the registers' mean at SS and FF on the final extraction, read as sign-off reads skew.
 - `IR_DB=... IR_POWER=... IR_OUT=... openroad -exit scripts/ir_grid.tcl` is the flow's own static IR analysis, fed from the bump map (`IR_REGRID=1` rebuilds this flow's grid on a finished layout first, `IR_SHORTED` takes layers out of the resistance). `scripts/grid_tracks.tcl` gives the grid's share of the M5 to M7 tracks.
-- `make signoff` signs off release 1.2.1 from a clean checkout: it rebuilds every stage of release 1.2 to its final database, lays ECO 2 on it and runs `make eco2_signoff` (below), and fails if sign-off or any own check fails. The release bars include sign-off's `record` check, so runs/signoff.csv must hold the figures of a build of the same sources: `make signoff_record` and `make eco2_signoff_record` run `signoff run --record` on the build as it stands (`RECORD_ONLY=CHECKS` for some checks' figures). `make release_signoff` runs `signoff run signoff/rhea_ess.toml --release -j 14` and `make checks` on release 1.2's build; since release 1.2 and ECO 2 share the design's name and so the record, it passes `record` only with release 1.2's record, runs/signoff.csv at 0bd204f. Run 26 ran the parts of `make signoff` from separate clones (runs/run26.rst).
+- `make signoff` signs off release 1.2.1 from a clean checkout: it rebuilds every stage of release 1.2 to its final database, lays ECO 2 on it and runs `make eco2_signoff` (below), and fails if sign-off or any own check fails. The release bars include sign-off's `record` check, so runs/signoff.csv must hold the figures of a build of the same sources: `make signoff_record` and `make eco2_signoff_record` run `signoff run --record` on the build as it stands (`RECORD_ONLY=CHECKS` for some checks' figures). `make release_signoff` runs `signoff run signoff/rhea_ess.toml --release -j 14` and `make checks` on release 1.2's build; since release 1.2 and ECO 2 share the design's name and so the record, it passes `record` only with release 1.2's record, runs/signoff.csv at 0bd204f. Run 26 ran the parts of `make signoff` from separate clones (runs/run26.rst), and run 27 ran it as one command.
 - `make picture` draws runs/layout.png from the final database (`FLOW_BUILD=build/eco2` for ECO 2's).
 - `make eco2_sources` and `make eco2_synth` apply ECO 2's patches of `eco/eco2/` to a copy of the sources in `build/eco2/` and synthesise the reference netlist. `make eco2` lays ECO 2 on release 1.2's final database (`ECO2_BASE=`, by default `build/flow`): `eco/eco2.tcl` rewires spare cells and routes the changed nets, the router's checker reads the whole block and `eco/eco_repair.tcl` routes the nets of markers between nets again with every cell kept, and `eco/eco_final.tcl` writes the netlist, DEF, SPEF and GDS. `make eco2_views` and `make eco2_checks` write the ECO's hand-off views and play the project's checks on them, `make eco2_signoff` runs `signoff run signoff/rhea_ess_eco2.toml --release -j 14` and those checks, `make eco2_checks_cases` shows the reset check failing on release 1.2's netlist, `make eco2_bench_cases` shows the bench's run `swap_pending` failing on release 1.2's RTL and passing on the patched RTL, and `make eco_repair_cases` shows the ECO's marker repair stopping on a cell that it would move. `make eco2_mutant_proofs` proves the three survivors of ECO 2's mutant draw on the patched copy. The plan's section "ECO 2 in metal" gives the change.
 - `make eco1_sources` and `make eco1_synth` apply ECO 2's and then ECO 1's patches to a copy of the sources in `build/eco1/` and synthesise the reference netlist. `make eco1` runs ECO 1 on the final database that ECO 2 writes and streams its GDS, and `make eco1_views` and `make eco1_checks` write the ECO's hand-off views and play the project's checks on them. Its sign-off configuration is `signoff/rhea_ess_eco1.toml` (plan, "ECO 1 in metal"). ECO 1 has not run at any commit.
