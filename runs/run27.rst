@@ -1,5 +1,5 @@
 Run 27: one ``make signoff`` of release 1.2.1
-============================================
+=============================================
 
 Run 27 is one ``make signoff NUM_CORES=12`` from a fresh clone of ac92f17 into an empty build folder, started on
 2026-12-29 at 15:22. From that commit ``make signoff`` rebuilds release 1.2's database, lays ECO 2 on it and runs
